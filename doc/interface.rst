@@ -1,0 +1,632 @@
+Owyhee-RTR interface
+====================
+
+Owyhee-RTR takes one 16-bit event word per tick from the photon-counting
+front end, places every event on a 60-bit timeline, demaps photons into
+16-PPM symbols, finds the 32-symbol frame marker and matches each received
+marker against the local transmit schedule. Results leave as packets of
+16-bit words on the result port, and an SPI mode-0 slave reads and writes
+the register file. This page defines everything that can be seen at the
+pins and in the registers, and the rules a testbench needs to predict it.
+The reference model (``rtr_model_pkg``) implements the same rules.
+
+Ports
+-----
+
+==================  ======  ===========  ============================================
+Port                Dir     Clock        Function
+==================  ======  ===========  ============================================
+``core_clk``        in                   core clock, 100 MHz
+``evt_clk``         in                   event clock forwarded by the TDC, 100 MHz
+``evt_valid``       in      evt_clk      event word valid
+``evt_data``        in      evt_clk      event word, scan-in of chain k on bit k
+``res_clk``         out                  ``core_clk`` forwarded
+``res_valid``       out     res_clk      result word valid
+``res_data``        out     res_clk      result word, scan-out of chain k on bit k
+``spi_sclk``        in                   SPI clock, at most 10 MHz, idles low
+``spi_csn``         in      spi_sclk     SPI select, active low
+``spi_mosi``        in      spi_sclk     SPI data in
+``spi_miso``        out     spi_sclk     SPI data out, low outside a read
+``rst_n``           in      async        chip reset, active low
+``test_mode``       in      static       selects the scan clocks
+``scan_en``         in      scan_clk     scan shift enable
+``scan_clk0..3``    in                   test clocks of shift groups 0 to 3
+==================  ======  ===========  ============================================
+
+Event port and timeline
+-----------------------
+
+Event word
+~~~~~~~~~~
+
+An event is taken on each rising edge of ``evt_clk`` with ``evt_valid``
+high. There is no back-pressure.
+
+=======  ===========  ==================================================
+Bits     Name         Meaning
+=======  ===========  ==================================================
+11:0     fine         fine time inside the tick, one step is 10 ns / 4096
+13:12    channel      detector channel, not used by the receiver
+14       marker       local transmit-marker pulse
+15       error        TDC error, the event is dropped and counted
+=======  ===========  ==================================================
+
+An event with bit 15 set is counted in ``TDC_ERRORS`` and goes nowhere
+else, whatever bit 14 says. An event with only bit 14 set is a transmit
+marker and goes to the schedule (``TX_MARKERS``). Every other event is a
+photon (``PHOTONS``). Photons of all four channels are treated alike.
+
+Epoch
+~~~~~
+
+An epoch is 60 bits, ``{coarse[47:0], fine[11:0]}``, in fine steps of
+10 ns / 4096. The event domain counts ``evt_clk`` rising edges in a 48-bit
+tick counter that starts at 0 when the event-domain reset is released and
+never stops while ``evt_clk`` runs. The coarse part of an event is the
+counter's value at the edge that takes the event. Because the counter
+belongs to the event clock, an epoch does not depend on the crossing into
+``core_clk``, on gaps between events (any length, including more than 256
+ticks) or on when the core left reset.
+
+The release of the event-domain reset passes through a synchroniser, so a
+testbench takes the time origin from ``FIRST_TICK``: after each timeline
+restart it holds the coarse value of the first event accepted. An event
+taken ``k`` ``evt_clk`` edges after that first event has coarse value
+``FIRST_TICK + k``.
+
+Timeline restart
+~~~~~~~~~~~~~~~~
+
+The core keeps its own copy of the tick count, loaded from a Gray-coded,
+synchronised sample of the event counter plus a fixed lead, and advanced
+by one every ``core_clk`` cycle. Both clocks come from one reference, so
+the copy and the counter stay together. A restart of the timeline happens
+after the release of ``rst_n``, after a core soft reset, when the core sees
+an event-domain reset, and when it detects a timeline slip. In a restart:
+
+1. ``timeline_valid`` is cleared and a one-cycle flush empties the
+   schedule (write count to 0, write buffer emptied), starts the clearing
+   of both histogram halves, stops the NCO, returns the correlator bank to
+   idle, clears the loop's lock and the offset estimator, and cancels any
+   search and waiting marker.
+2. The core reloads its copy from the synchronised count until both
+   domains are out of reset, and again whenever the two differ by more than
+   one tick. The restart ends after 16 consecutive cycles in which they
+   differ by at most one tick.
+3. ``timeline_valid`` is set. Events taken before this are discarded.
+
+A timeline slip is a difference of more than two ticks between the copy
+and the synchronised count while ``timeline_valid`` is set, as when
+``evt_clk`` stops and starts again without a reset. A slip is detected
+within eight core cycles of ``evt_clk`` stopping. It increments
+``SLIP_COUNT``, sets the sticky ``timeline_slip`` flag and starts a
+restart, which does not end until ``evt_clk`` runs again. The event counter
+is not reset by a slip, so epochs resume from the counter's value.
+
+Accepted and discarded events
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Events offered while the event domain is in reset are ignored and not
+counted, because the logic that would count them is in reset. Events
+offered while the event domain runs but the core is in reset are held off
+at the write side and counted in ``EVENTS_HELD``. Events that reach the
+core while ``timeline_valid`` is clear or ``intake_enable`` is 0 are
+discarded and counted in ``EVENTS_DISCARDED``. Every other event is
+accepted. Once ``timeline_valid`` reads 1, every event offered is accepted.
+The count of events offered after the event domain leaves reset equals
+``EVENTS_HELD + EVENTS_DISCARDED + PHOTONS + TX_MARKERS + TDC_ERRORS``
+(modulo 2\ :sup:`16`, with no reset of the core in between).
+
+The intake takes one event every cycle without loss for any length of
+traffic.
+
+Slot NCO and demapper
+---------------------
+
+NCO
+~~~
+
+The slot NCO keeps a 48-bit phase and a 48-bit rate, both unsigned
+Q16.32 in symbols. ``phase[47:32]`` is the symbol count, which wraps at
+2\ :sup:`16`, and ``phase[31:0]`` is the fraction of a symbol. The rate is
+in symbols per tick and must not exceed 2\ :sup:`32` (one symbol per tick).
+A symbol has ``S = 16 + G`` slots, where ``G`` is ``guard_slots``
+(0 to 48, larger values act as 48).
+
+Writing ``nco_load`` arms a load of the values in ``NCO_PHASE``,
+``NCO_RATE`` and ``SYMBOL_PERIOD``. The load takes effect at tick
+``T0 = max(NCO_LOAD_TICK, tick at which the command reaches the core)``,
+so a testbench that writes a load tick in the future knows ``T0`` exactly.
+``nco_load_pending`` is set from the write until the load, and
+``nco_running`` from the load until the next flush. With the loop disabled
+the phase at tick ``T >= T0`` is
+
+``phase(T) = (NCO_PHASE + NCO_RATE * (T - T0)) mod 2^48``
+
+``SYMBOL_PERIOD`` is the symbol length in whole fine steps, which software
+sets to ``round(2^44 / NCO_RATE)``. It places the symbol boundary inside
+its tick and gives the slot period ``floor(SYMBOL_PERIOD / S)`` in fine
+steps. The loop does not change it.
+
+Demapping a photon
+~~~~~~~~~~~~~~~~~~
+
+A photon at epoch ``{T, f}`` with ``T >= T0`` is demapped. Photons before
+``T0``, or while the NCO is stopped, are not. The demapper forms
+
+| ``p = (phase(T) + ((NCO_RATE * f) >> 12)) mod 2^48``
+| ``n = p[47:32]`` (symbol count)
+| ``q = p[31:0] * S`` (a 39-bit product)
+| ``s = q[38:32]`` (slot, 0 to S - 1)
+| ``e = q[31:20] - 2048`` (early-late error, signed 12 bits)
+
+Slots 0 to 15 are data slots and ``S - 16`` guard slots follow them. Only a
+photon in a data slot gives an early-late error. For example, with
+``G = 4``, ``NCO_RATE = 2^31`` (half a symbol per tick), ``NCO_PHASE = 0``
+and ``T0 = 100``, a photon at ``{103, 1024}`` has
+``p = 1.5 * 2^32 + 2^31 / 4 = 0x1_A000_0000``, so ``n = 1`` and
+``q = 0xA000_0000 * 20 = 0xC_8000_0000``, which gives slot 12 and
+``e = 0x800 - 2048 = 0``, the middle of the slot.
+
+Loop
+~~~~
+
+With ``loop_enable`` set, each early-late error ``e`` adds
+``(e << 20) >>> kp_shift`` to the phase and ``(e << 20) >>> ki_shift`` to
+the rate (arithmetic shifts, so negative errors round down). The update
+reaches the NCO at most eight cycles after the event leaves the intake
+FIFO. ``nco_rate`` in the status is the corrected rate. With the loop on,
+the phase advance per tick including a correction must stay below one
+symbol, which holds when ``NCO_RATE + 2^(31 - kp_shift) <= 2^32``.
+``loop_locked`` is set after 256 consecutive data-slot errors with
+``|e| < 512`` and cleared by any error with ``|e| >= 1024``, by
+``loop_enable = 0`` and by a flush. Closed-loop results are checked against
+bounds in the model, not exactly.
+
+Symbol-boundary strobe
+~~~~~~~~~~~~~~~~~~~~~~
+
+Boundary ``n`` is the point where the phase reaches ``n * 2^32``. When the
+NCO loads, the highest count issued becomes ``NCO_PHASE[47:32]``. A strobe
+is issued for count ``n`` only when the symbol count passes the highest
+count issued, so there is exactly one strobe per count and a negative
+correction never repeats one. Counts are compared modulo 2\ :sup:`16`, a
+difference of 1 to 32,767 being a pass. If tick ``Tb`` is the last tick
+whose phase has a count below ``n``, the strobe carries ``n`` and the
+boundary epoch
+
+| ``d = (n * 2^32 - phase(Tb)) mod 2^48``
+| ``B(n) = Tb * 4096 + min(4096, (d * SYMBOL_PERIOD) >> 32)``
+
+The strobe reaches the lanes after every photon of ticks up to ``Tb``, so
+every photon of the symbol it ends has been filed.
+
+Correlator bank
+---------------
+
+Lanes and offsets
+~~~~~~~~~~~~~~~~~
+
+``NUM_LANES`` lanes each test one alignment, an offset ``o`` (0 to S - 1)
+of the symbol boundary in slots. A photon with count ``n`` and slot ``s``
+belongs to lane symbol ``n`` if ``s >= o`` and to lane symbol ``n - 1``
+otherwise, at lane slot ``(s - o) mod S``. Lane slots 0 to 15 give the PPM
+value and guard lane slots are ignored. A lane symbol closes on strobe
+``m + 2``, never on a photon. Exactly one data photon gives the symbol's
+value, and none or more than one give an erasure. Photons are filed by
+lane symbol count, so the symbols after the one being closed stay open
+until their own strobe.
+
+Each lane keeps a history of its last 32 closed symbols. When lane symbol
+``m`` closes, the match count is the number of ``k`` in 0 to 31 for which
+lane symbol ``m - 31 + k`` equals marker symbol ``k`` and is not an
+erasure. Marker symbol ``k`` (0 is sent first) is
+``marker_pattern[4k+3:4k]``. The lane detects when the match count reaches
+``match_threshold`` (0 acts as 1, and values above 32 never detect).
+
+Received marker epoch
+~~~~~~~~~~~~~~~~~~~~~
+
+A detection at lane symbol ``m`` in a lane with offset ``o`` gives the
+received marker epoch
+
+``R = B(m + 1) + o * floor(SYMBOL_PERIOD / S)`` (modulo 2\ :sup:`60`)
+
+which is the end of the marker's last symbol in that lane. It does not
+depend on which photon came last or on the signal level. When several
+lanes detect at the same strobe, the lowest lane number wins and the others
+are ignored. Each winning detection is one received marker: it increments
+``DETECTIONS``, updates ``LAST_MARKER_EPOCH``, goes to the range matcher
+and the offset estimator, and sends a marker packet.
+
+Sweep and lock
+~~~~~~~~~~~~~~
+
+An acquisition sweep covers ``A = min(64, S)`` alignments in
+``ceil(A / NUM_LANES)`` dwells. In dwell ``k`` lane ``j`` has offset
+``(k * NUM_LANES + j) mod S``, and ``k * NUM_LANES mod S`` is the base.
+A dwell lasts ``frame_symbols`` lane symbols, one marker period, so a sweep
+takes ``ceil(A / NUM_LANES)`` marker periods, and 32 symbols pass before
+the next sweep. At 16 lanes and ``G = 4`` that
+is two, and at ``G = 48`` it is four. ``frame_symbols`` must be at least 64.
+
+The bank works in strobe counts. It becomes active at the first strobe
+``na`` that it sees with ``acq_enable`` set and the NCO running, and its
+first dwell starts at count ``na + 2``. A change of base decided at strobe
+``n`` applies to photons with count ``n + 2`` and later. Lane symbol
+``n + 1`` is then void (it closes as an erasure), and the history is
+cleared to erasures as it closes. Lane symbols up to ``n`` keep the old
+offset, so a dwell has ``frame_symbols - 1`` usable lane symbols. A change
+to the base already in use changes nothing.
+
+At each strobe ``n`` the bank acts on the detections of strobe ``n - 3``:
+
+* Sweeping, with no detection: when ``n + 2`` is ``frame_symbols`` counts
+  after the start of the current dwell, it decides the next base. After the last dwell of a sweep the
+  lanes keep the last base for another 32 symbols and the next sweep
+  starts at base 0, so that a marker cut by a change of offset in one
+  sweep is whole in the next.
+* On a detection, which takes precedence, it locks (``acq_locked``) to the base under which that
+  lane symbol was filed. If a later base has been decided since, it
+  decides a change back at ``n + 2``.
+* Locked, it makes no other change. When ``2 * frame_symbols`` strobes
+  have passed since the last detection it acted on, it unlocks and starts
+  a new sweep at base 0.
+
+``SWEEP_BASE`` reads the latest base decided. Clearing ``acq_enable``, a
+flush or an NCO load returns the bank to idle, unlocked, with every lane
+symbol void until it becomes active again.
+
+Schedule
+--------
+
+Transmit-marker epochs are numbered in arrival order from 0 after each
+flush. Index ``i`` is held in bank ``i mod 4`` at row ``(i / 4) mod 1024``,
+and the schedule holds the last 4,096. The write count ``W`` is the number
+of markers accepted since the flush. A marker write that meets a search
+waits in a four-entry write buffer that drains between searches. A search
+never yields to a write. Only a fifth waiting write steals one search cycle
+to write the oldest entry, and that is counted in ``SCHED_OVERFLOWS``.
+This cannot happen when transmit markers are at least 260 cycles apart,
+which is the minimum spacing the receiver supports. A search that reaches
+an entry still in the buffer reads it from there, so the outcome is the
+same as if the write had gone first.
+
+Range matcher
+-------------
+
+Search
+~~~~~~
+
+Each received marker ``R`` starts a search when ``range_enable`` is set and
+the histogram is cleared. With ``W`` taken when the search starts and
+``L = min(search_lag, 3072)``, the search walks the 1,024 indices from
+
+``start = max(0, W - 1024 - L)``
+
+four per cycle, so it takes 256 cycles. An index of ``W`` or more is not
+written and is skipped. For each written entry ``T``:
+
+| ``off = (R - T - window_start) mod 2^60``
+| hit when ``off < 1024 << b``, with ``b = max(12, bin_shift)``
+| ``bin = off >> b``
+| ``residual = off[b-1:b-12]``
+
+Each hit adds one to the bin's count and its residual to the bin's sum.
+The histogram word is ``{count[31:22], sum[21:0]}``. Once the count reaches
+1,023 the word no longer changes, so the sum cannot overflow. Hits to the
+same bin in consecutive cycles are forwarded, so every hit is counted once
+and their order does not matter.
+
+Hit queue and search length
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The schedule is in time order, so the hits of one search form a single run
+of consecutive indices. A search starts only when the queue is empty. They wait in a 32-entry queue, from which the
+histogram takes one per cycle. In each walk cycle the histogram first takes
+one queued hit, then the hits of the group just compared enter the queue if
+they fit. If they do not, the walk stalls that cycle and the group tries
+again next cycle. A run of up to 42 in-window epochs (4 × 10 + 2 hits in 11
+cycles leave ``42 − 10 = 32`` entries) therefore walks in exactly 256
+cycles. Stall cycles are added to ``SEARCH_STALLS``, and
+``LAST_SEARCH_CYCLES`` holds the cycles from the first read of the last
+search to its last group entering the queue, which is 256 plus its stalls
+and stolen cycles.
+
+One received marker may wait while a search runs. A further one is dropped
+and counted in ``MARKERS_DROPPED``, as is every marker that arrives while
+the histogram is being cleared. With ``range_enable`` clear, markers are
+ignored and not counted, and a running search completes.
+
+Ping-pong and readout
+~~~~~~~~~~~~~~~~~~~~~
+
+Both histogram halves are cleared after each flush (1,024 cycles), and
+``hist_cleared`` is set when that is done. Searches accumulate into half A
+first. After ``H = max(8, hist_markers)`` completed searches, counting those
+without hits, the halves swap between searches. The full half is read out
+and cleared while the other accumulates. The readout gives:
+
+* the peak bin, the bin with the largest count (the lowest bin on a tie),
+  and its count;
+* the mean residual ``floor(sum / count)`` of the peak bin, or 0 when the
+  count is 0;
+* the range ``window_start + (bin << b) + (mean << (b - 12))`` in fine
+  steps, modulo 2\ :sup:`60`.
+
+A readout takes less than 1,100 cycles and sends one range packet. The
+minimum of eight searches per half keeps a readout shorter than the next
+accumulation.
+
+Offset estimator
+----------------
+
+For the ``k``-th received marker after a flush (``k`` from 0) the expected
+epoch is ``E(k) = far_start + k * far_period`` and the offset is
+``O(k) = (R(k) - E(k)) mod 2^60``, read as a signed number. The estimator
+keeps, modulo 2\ :sup:`48`:
+
+* ``OFFSET_SUM``, the sum of ``O(k)``;
+* ``DRIFT_SUM``, the sum of ``O(k) - O(k - 1)`` for ``k >= 1``;
+* ``OFFSET_COUNT``, the number of markers (modulo 2\ :sup:`16`).
+
+``far_period`` is in fine steps.
+
+Result port
+-----------
+
+Results leave as packets of 16-bit words, one word per cycle with
+``res_valid`` high and no gap inside a packet. ``res_data`` is 0 when
+``res_valid`` is low. Words change after the rising edge of ``res_clk``
+and are taken on its next rising edge. Wide values go low word first, and
+the unused top bits of a word are 0. The header word holds the type in bits
+15:12 and the number of words that follow it in bits 7:0.
+
+=====  =====================  ===============================================
+Word   Range packet           Marker packet
+=====  =====================  ===============================================
+0      header ``0x1007``      header ``0x200A``
+1      peak bin [9:0]         ``R`` [15:0]
+2      peak count [9:0]       ``R`` [31:16]
+3      mean residual [11:0]   ``R`` [47:32]
+4      range [15:0]           ``R`` [59:48]
+5      range [31:16]          ``nco_rate`` [15:0]
+6      range [47:32]          ``nco_rate`` [31:16]
+7      range [59:48]          ``nco_rate`` [47:32]
+8                             ``O(k)`` [15:0]
+9                             ``O(k)`` [31:16]
+10                            ``O(k)`` [47:32]
+=====  =====================  ===============================================
+
+``nco_rate`` is the rate when the marker is detected. One packet of each
+type can wait while another is sent. When a range and a marker packet
+become ready in the same cycle, the range packet goes first. A packet whose
+type already has one waiting is dropped and counted in ``PACKETS_DROPPED``.
+With ``result_enable`` clear no packet is formed, and a packet already
+started completes.
+
+SPI
+---
+
+The slave uses mode 0: ``spi_mosi`` is sampled on the rising edge of
+``spi_sclk`` and ``spi_miso`` changes on the falling edge, MSB first. A
+frame starts when ``spi_csn`` falls. ``spi_csn`` must stay high for at
+least 100 ns between frames.
+
+=======  =====  =====================================================
+Frame    Bits   Content
+=======  =====  =====================================================
+write    24     ``0``, address[6:0], data[15:0]
+read     32     ``1``, address[6:0], turnaround byte, data[15:0]
+=======  =====  =====================================================
+
+A write is sent to the core when its 24th bit is sampled. In a read, the request
+leaves after the address byte and ``spi_miso`` is low through the first
+seven turnaround bits. The eighth carries the ready flag, which is 1 when
+the data that follows is valid, and then the 16 data bits follow. A frame
+that ends early is ignored, and bits after the 24th of a write or the 32nd
+of a read are ignored. A read right after a write to the same register, in
+the next frame, returns the new value.
+
+Reading the low word of a wide status value copies the whole value into
+one snapshot, and the other words of that value return the snapshot. Read
+the low word first and the others before reading another wide status
+value. Wide settings take effect word by word, so they are changed only
+while the unit that uses them is disabled. The NCO words take effect only
+at a load.
+
+Registers
+---------
+
+Registers are 16 bits at 7-bit addresses. A field marked pulse acts once
+when written with 1 and reads 0. W1C clears when written with 1, and when
+the core sets the flag in the same cycle as the write the set wins.
+Unlisted addresses and bits read 0 and ignore writes, and writes to RO
+fields are ignored. Every counter is 16 bits and wraps.
+
+Settings
+~~~~~~~~
+
+The settings form ``rtr_config_t``. They are reset only by ``rst_n``.
+
+=========  =========================  ======  ======  ===============================
+Address    Register, bits             Access  Reset   Field
+=========  =========================  ======  ======  ===============================
+0x00       ``CHIP_ID`` [15:0]         RO      0x5254  constant
+0x01       ``CTRL`` [0]               RW      0       ``intake_enable``
+0x01       ``CTRL`` [1]               RW      0       ``acq_enable``
+0x01       ``CTRL`` [2]               RW      0       ``range_enable``
+0x01       ``CTRL`` [3]               RW      0       ``loop_enable``
+0x01       ``CTRL`` [4]               RW      0       ``result_enable``
+0x01       ``CTRL`` [8]               RW      0       ``evt_soft_reset``
+0x02       ``COMMAND`` [0]            pulse   0       ``core_soft_reset``
+0x02       ``COMMAND`` [1]            pulse   0       ``nco_load``
+0x04       ``GUARD_SLOTS`` [5:0]      RW      4       ``guard_slots``
+0x05       ``FRAME_SYMBOLS`` [15:0]   RW      256     ``frame_symbols``
+0x06       ``MATCH_THRESHOLD`` [5:0]  RW      28      ``match_threshold``
+0x07       ``LOOP_SHIFTS`` [4:0]      RW      8       ``loop_kp_shift``
+0x07       ``LOOP_SHIFTS`` [12:8]     RW      16      ``loop_ki_shift``
+0x08       ``BIN_SHIFT`` [4:0]        RW      12      ``bin_shift``
+0x09       ``SEARCH_LAG`` [11:0]      RW      0       ``search_lag``
+0x0A       ``HIST_MARKERS`` [15:0]    RW      64      ``hist_markers``
+0x10-0x17  ``MARKER_PATTERN``         RW      0       ``marker_pattern``, 128 bits
+0x18-0x1A  ``NCO_PHASE``              RW      0       ``nco_phase_init``, 48 bits
+0x1C-0x1E  ``NCO_RATE``               RW      0       ``nco_rate_init``, 48 bits
+0x20-0x21  ``SYMBOL_PERIOD``          RW      0       ``symbol_period_init``, 32 bits
+0x24-0x26  ``NCO_LOAD_TICK``          RW      0       ``nco_load_tick``, 48 bits
+0x28-0x2B  ``WINDOW_START``           RW      0       ``window_start``, 60 bits
+0x2C-0x2F  ``FAR_START``              RW      0       ``far_start``, 60 bits
+0x30-0x32  ``FAR_PERIOD``             RW      0       ``far_period``, 48 bits
+=========  =========================  ======  ======  ===============================
+
+Writing ``core_soft_reset`` ignores ``nco_load`` in the same write.
+``MARKER_PATTERN`` at ``0x10 + j`` holds marker symbols ``4j`` to
+``4j + 3``, symbol ``4j`` in bits 3:0.
+
+Status
+~~~~~~
+
+The status forms ``rtr_status_t``. Everything except ``EVENTS_HELD`` and
+the settings is reset by a core reset, and the flush of a restart clears the
+values marked F.
+
+=========  ======================  ======  ===================================
+Address    Register, bits          Access  Field
+=========  ======================  ======  ===================================
+0x03       ``FLAGS`` [0]           RO      ``timeline_valid``
+0x03       ``FLAGS`` [1]           W1C     ``timeline_slip``, sticky
+0x03       ``FLAGS`` [2]           RO      ``hist_cleared`` (F)
+0x03       ``FLAGS`` [3]           RO      ``acq_locked`` (F)
+0x03       ``FLAGS`` [4]           RO      ``loop_locked`` (F)
+0x03       ``FLAGS`` [5]           RO      ``nco_running`` (F)
+0x03       ``FLAGS`` [6]           RO      ``nco_load_pending``
+0x40       ``EVENTS_DISCARDED``    RO      ``events_discarded``
+0x41       ``EVENTS_HELD``         RO      ``events_held``, event-domain reset
+0x42       ``TDC_ERRORS``          RO      ``tdc_errors``
+0x43       ``SLIP_COUNT``          RO      ``slip_count``
+0x44       ``PHOTONS``             RO      ``photons``
+0x45       ``TX_MARKERS``          RO      ``tx_markers``
+0x46       ``SCHED_OVERFLOWS``     RO      ``sched_overflows``
+0x47       ``SEARCH_STALLS``       RO      ``search_stalls``
+0x48       ``MARKERS_DROPPED``     RO      ``markers_dropped``
+0x49       ``LAST_SEARCH_CYCLES``  RO      ``last_search_cycles``, saturates
+0x4A       ``DETECTIONS``          RO      ``detections``
+0x4B       ``SWEEP_BASE`` [5:0]    RO      ``sweep_base`` (F)
+0x4C       ``OFFSET_COUNT``        RO      ``offset_count`` (F)
+0x4D       ``PACKETS_DROPPED``     RO      ``packets_dropped``
+0x50-0x52  ``NCO_RATE_NOW``        RO      ``nco_rate``, 48 bits
+0x54-0x57  ``LAST_MARKER_EPOCH``   RO      ``last_marker_epoch``, 60 bits (F)
+0x58-0x5A  ``OFFSET_SUM``          RO      ``offset_sum``, 48 bits (F)
+0x5C-0x5E  ``DRIFT_SUM``           RO      ``drift_sum``, 48 bits (F)
+0x60-0x62  ``FIRST_TICK``          RO      ``first_tick``, 48 bits
+=========  ======================  ======  ===================================
+
+Resets
+------
+
+Each reset acts on its own domain, and no port accepts a transfer while
+the logic behind it is in reset.
+
+=======================  ===================================================
+Reset                    Effect
+=======================  ===================================================
+``rst_n`` low            Everything is reset asynchronously. After release
+                         the SPI slave stays in reset until ``spi_csn`` has
+                         been high, so a frame cut by the reset is ignored.
+                         The timeline then restarts.
+core soft reset          The core datapath (everything but the register
+                         file, the SPI slave and the event domain) is held
+                         in reset for 16 cycles, and the status is reset.
+                         Settings keep their values. The event side holds
+                         off events meanwhile (``EVENTS_HELD``). A result
+                         packet in progress is cut. The timeline then
+                         restarts, and the NCO waits for a new load.
+``evt_soft_reset`` = 1   The event domain is held in reset while the bit
+                         is 1. Its tick counter returns to 0 and events are
+                         ignored. The core sees the reset and restarts the
+                         timeline, which completes after the bit is cleared.
+``spi_csn`` high         The slave's bit counter and shift register are
+                         reset. A partial frame is dropped. A completed
+                         write still crossing to the core is not affected.
+=======================  ===================================================
+
+An SPI write cannot end while the register file is in reset, because the
+register file leaves reset within three core cycles of ``rst_n`` and a
+frame lasts at least 2.4 us after the slave is released. The register file
+is not reset by a core soft reset, so every completed write is applied.
+
+Requests that meet
+------------------
+
+=========================================  ==================================
+Case                                       Outcome
+=========================================  ==================================
+marker write during a search               buffered, written after the
+                                           search, seen by the search
+received marker during a search            waits, one deep, a further one is
+                                           dropped and counted
+hits to the same bin close together        all counted, order free
+two lanes detect at one strobe             lowest lane number wins
+SPI write and core set of a W1C flag       the set wins
+SPI write and any other core update        none exist, settings are written
+                                           only by SPI
+range and marker packet in one cycle       range packet first
+received marker during histogram clear     dropped and counted
+event in the first cycle after a reset     held off or discarded, counted
+=========================================  ==================================
+
+Scan
+----
+
+Scan is used with ``test_mode`` high and ``rst_n`` high throughout. The
+eight chains are balanced to within one register. Chain ``k`` (0 to 7)
+shifts in on ``evt_data[k]`` and out on ``res_data[k]``, and belongs to
+shift group ``k / 2``, clocked by ``scan_clk[k / 2]``.
+
+In shift, ``scan_en`` is high and the four scan clocks run at 25 MHz with
+their rising edges at 0, 10, 20 and 30 ns of each 40 ns period. Scan-in of a
+chain may change up to 16 ns after its group's rising edge, and scan-out
+is valid from 16 ns before the group's next rising edge. For capture,
+``scan_en`` goes low and exactly one group's clock is pulsed once, at least
+one test period (40 ns) after group 3's last shift edge. The other three
+clocks stay low. Shifting resumes at least one period after the capture
+pulse. In test mode the SRAM outputs are replaced by their write data, so
+no unknown value reaches a register in capture.
+
+Verification
+------------
+
+The testbench selects a run with ``+test=NAME``.
+
+=====================  ====================================================
+Run                    Checks
+=====================  ====================================================
+smoke                  reset, ``CHIP_ID``, one marker acquired and ranged
+workload               one event per cycle for at least 16,384 events with
+                       acquisition on, ``FIGURE intake_events``,
+                       ``FIGURE intake_cycles`` and ``FIGURE search_cycles``
+search_run42           a 42-epoch in-window run searched in 256 cycles
+search_window_all      all 1,024 epochs in the window, exact histogram and
+                       stall count
+search_remainders      starts at each remainder modulo 4, 256 cycles each
+marker_buffer          window reaching the newest, still buffered entry
+low_rate_dark          low photon rate with long dark stretches, exact
+                       received marker epochs
+demap_fast             one symbol per tick, exact slots and symbols
+sweep                  sweep length in marker periods, the wait after a
+                       failed sweep
+evt_reset              event-domain reset in mid-traffic, late ``evt_clk``,
+                       an event in the first cycle after release
+core_reset             core soft reset in mid-traffic, an event and an SPI
+                       access in the first cycle after
+spi_cases              first write after each reset, read after write, a
+                       frame cut by ``rst_n`` and by ``spi_csn``
+timeline_slip          ``evt_clk`` stopped and restarted without a reset
+=====================  ====================================================
+
+The workload run prints the longest search as ``FIGURE search_cycles N``,
+which must be 256, and the events accepted and cycles elapsed in a phase
+with an event offered every cycle as ``FIGURE intake_events N`` and
+``FIGURE intake_cycles N``, which must be equal. The scan simulation loads
+every chain, captures one group and unloads, and checks the result against
+a model of one capture.
