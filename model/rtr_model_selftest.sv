@@ -1,0 +1,179 @@
+// Hand-worked examples from the interface specification, run through the model
+module rtr_model_selftest;
+  import rtr_model_pkg::*;
+
+  int failures = 0;
+
+  function automatic void check(string name, u64 got, u64 expected);
+    if (got != expected) begin
+      $display("FAIL %s: got %0d, expected %0d", name, got, expected);
+      failures++;
+    end else begin
+      $display("ok   %s = %0d", name, got);
+    end
+  endfunction
+
+  // A marker with no strong partial match at any shift or value offset
+  localparam logic [127:0] TEST_PATTERN = 128'h6D13_4A7F_08B2_E5C9_D94F_1A60_37E8_B52C;
+
+  initial begin
+    rtr_nco_model nco;
+    rtr_corr_model bank;
+    rtr_range_model matcher;
+    rtr_offset_model estimator;
+    rtr_strobe_model strobes;
+    search_t found;
+    range_t result;
+    logic [15:0] words[$];
+    int issued[$];
+    int group_hits[SEARCH_GROUPS];
+    int stalls;
+    u64 count;
+    int slot;
+    int error;
+    bit data_slot;
+    bit readout;
+    int phase_counts[5] = '{5, 6, 5, 6, 7};
+    u64 transmit_ticks[5] = '{1000, 1300, 1600, 1900, 2200};
+
+    // Event words and stamp extension
+    check("kind of 0x8123", event_kind(16'hC123), EVENT_ERROR);
+    check("kind of 0x4123", event_kind(16'h4123), EVENT_MARKER);
+    check("kind of 0x3123", event_kind(16'h3123), EVENT_PHOTON);
+    check("extended stamp", extend_stamp(64'h1_0005, 'hFE), 64'hFFFE);
+
+    // Demapper example: G = 4, rate 2^31, T0 = 100, photon at {103, 1024}
+    nco = new(0, 64'h8000_0000, 8192, 100, 4);
+    void'(nco.demap(make_epoch(103, 1024), count, slot, error, data_slot));
+    check("demap count", count, 1);
+    check("demap slot", slot, 12);
+    check("demap error", error, 0);
+    check("demap data slot", data_slot, 1);
+    check("boundary B(1), whole tick", nco.boundary_epoch(1), 102 * 4096);
+
+    // Boundary inside a tick: phase 0.25, rate 0.375, period 10923, T0 = 1000
+    nco = new(64'h4000_0000, 64'h6000_0000, 10923, 1000, 4);
+    check("boundary B(2), inside tick", nco.boundary_epoch(2), 1004 * 4096 + 2730);
+
+    // One strobe per count, never repeated by a negative correction
+    strobes = new(5);
+    foreach (phase_counts[i])
+      strobes.tick(phase_counts[i], issued);
+    check("strobes issued", issued.size(), 2);
+    check("first strobe", issued[0], 6);
+    check("second strobe", issued[1], 7);
+    issued.delete();
+    strobes = new('hFFFF);
+    strobes.tick(0, issued);
+    check("strobe across the wrap", issued[0], 0);
+
+    // Received marker epoch: rate 2^30, G = 4, marker ends at lane symbol 40 in offset 5
+    nco = new(0, 64'h4000_0000, 16384, 1000, 4);
+    bank = new(nco, 16, 4, 64, 28, TEST_PATTERN);
+    bank.add_marker(40, 5);
+    bank.run(nco.first_strobe(), 200);
+    check("markers detected", bank.markers.size(), 1);
+    check("marker lane symbol", bank.markers[0].lane_symbol, 40);
+    check("marker lane", bank.markers[0].lane, 5);
+    check("marker strobe", bank.markers[0].strobe, 42);
+    check("slot period", nco.slot_period(), 819);
+    check("received marker epoch", bank.markers[0].epoch, 1164 * 4096 + 5 * 819);
+    check("acquisition locked", bank.locked, 0);
+
+    // A marker cut by an offset change is whole in the next sweep
+    nco = new(0, 64'h4000_0000, 16384, 1000, 48);
+    bank = new(nco, 16, 48, 64, 28, TEST_PATTERN);
+    for (int k = 0; k < 7; k++)
+      bank.add_marker(66 + 64 * k, 20);
+    bank.run(nco.first_strobe(), 460);
+    check("cut marker, detections", bank.markers.size(), 2);
+    check("cut marker, first found", bank.markers[0].lane_symbol, 386);
+    check("cut marker, lane", bank.markers[0].lane, 4);
+    check("cut marker, epoch", bank.markers[0].epoch, 2548 * 4096 + 20 * 256);
+    check("cut marker, held by lock", bank.markers[1].lane_symbol, 450);
+    check("cut marker, locked", bank.locked, 1);
+    check("change to base 16", bank.changes[1].count, 67);
+    check("wait after the last dwell", bank.changes[4].count, 291);
+
+    // Sweep length in marker periods
+    check("sweep 16 lanes, G 4", sweep_periods(16, 4), 2);
+    check("sweep 16 lanes, G 48", sweep_periods(16, 48), 4);
+    check("sweep 20 lanes, G 4", sweep_periods(20, 4), 1);
+    check("sweep 8 lanes, G 48", sweep_periods(8, 48), 8);
+
+    // Search: four of five scheduled epochs in the window
+    matcher = new(500 * 4096, 12, 0, 0);
+    foreach (transmit_ticks[i])
+      matcher.add_marker(make_epoch(transmit_ticks[i], 0));
+    found = matcher.search(make_epoch(2500, 100));
+    check("search start", found.start, 0);
+    check("search hits", found.hits.size(), 4);
+    check("first hit bin", found.hits[0].bin, 1000);
+    check("last hit bin", found.hits[3].bin, 100);
+    check("hit residual", found.hits[0].residual, 100);
+    check("search cycles", found.cycles, 256);
+
+    // Histogram: eight searches, a four-way tie goes to the lowest bin
+    for (int i = 0; i < 8; i++)
+      readout = matcher.marker(make_epoch(2500, 100), found, result);
+    check("readout after eight", readout, 1);
+    check("peak bin", result.peak_bin, 100);
+    check("peak count", result.peak_count, 8);
+    check("mean residual", result.mean_residual, 100);
+    check("range", result.range, 2457700);
+    range_packet(result, words);
+    check("range packet length", words.size(), 8);
+    check("range header", words[0], 16'h1007);
+    check("range word 4", words[4], 16'h8064);
+    check("range word 5", words[5], 16'h0025);
+
+    // A 42-epoch run walks in 256 cycles, a 43-epoch run stalls once
+    matcher = new(0, 12, 0, 8);
+    for (int i = 0; i < 1300; i++)
+      matcher.add_marker(make_epoch(24 * i, 0));
+    found = matcher.search(make_epoch(29999, 0));
+    check("run of 42, start", found.start, 276);
+    check("run of 42, hits", found.hits.size(), 42);
+    check("run of 42, cycles", found.cycles, 256);
+    found = matcher.search(make_epoch(30000, 0));
+    check("run of 43, hits", found.hits.size(), 43);
+    check("run of 43, cycles", found.cycles, 257);
+    check("run of 43, stalls", found.stalls, 1);
+
+    // Every walked epoch in the window
+    foreach (group_hits[group])
+      group_hits[group] = 4;
+    check("window of 1024, cycles", walk_cycles(group_hits, stalls), 993);
+    check("window of 1024, stalls", stalls, 737);
+
+    // Start remainder from the write count and lag
+    matcher = new(0, 12, 5, 8);
+    for (int i = 0; i < 1030; i++)
+      matcher.add_marker(make_epoch(i, 0));
+    check("start with lag 5", matcher.search_start(), 1);
+
+    // Offset estimator
+    estimator = new(1000 * 4096, 300 * 4096);
+    check("offset 0", estimator.marker(1000 * 4096 + 10), 10);
+    check("offset 1", estimator.marker(1300 * 4096 + 14), 14);
+    check("offset 2", estimator.marker(1600 * 4096 + 12), 12);
+    check("offset 3", estimator.marker(1900 * 4096 - 5), MASK_60 - 4);
+    check("offset sum", estimator.offset_sum, 31);
+    check("drift sum", estimator.drift_sum, MASK_48 - 14);
+    marker_packet(1900 * 4096 - 5, 64'h4000_0000, MASK_60 - 4, words);
+    check("marker packet length", words.size(), 11);
+    check("marker header", words[0], 16'h200A);
+    check("marker offset low", words[8], 16'hFFFB);
+
+    // SPI frames
+    check("write frame", spi_write_frame(ADDR_FRAME_SYMBOLS, 16'h1234), 24'h05_1234);
+    check("read command", spi_read_command(ADDR_FLAGS), 8'h83);
+
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d checks)", failures);
+    $finish;
+  end
+
+endmodule
