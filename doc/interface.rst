@@ -112,7 +112,8 @@ offered while the event domain runs but the core is in reset are held off
 at the write side and counted in ``EVENTS_HELD``. Events that reach the
 core while ``timeline_valid`` is clear or ``intake_enable`` is 0 are
 discarded and counted in ``EVENTS_DISCARDED``. Every other event is
-accepted. Once ``timeline_valid`` reads 1, every event offered is accepted.
+accepted. Once ``timeline_valid`` reads 1, every event offered with
+``intake_enable`` set is accepted.
 The count of events offered after the event domain leaves reset equals
 ``EVENTS_HELD + EVENTS_DISCARDED + PHOTONS + TX_MARKERS + TDC_ERRORS``
 (modulo 2\ :sup:`16`, with no reset of the core in between).
@@ -623,6 +624,30 @@ spi_cases              first write after each reset, read after write, a
                        frame cut by ``rst_n`` and by ``spi_csn``
 timeline_slip          ``evt_clk`` stopped and restarted without a reset
 =====================  ====================================================
+
+The reference model ``rtr_model_pkg`` gives the expected values from the
+traffic and settings that the testbench applies.
+
+================================  ===========================================
+Model item                        Predicts
+================================  ===========================================
+``extend_stamp``, ``make_epoch``  epochs
+``rtr_nco_model``                 phase, count, slot, early-late error,
+                                  boundary epochs and slot period with the
+                                  loop off
+``rtr_strobe_model``              strobe counts under any phase sequence
+``rtr_corr_model``                lane symbols, detections, received marker
+                                  epochs and base changes with the loop off
+``sweep_periods``                 sweep length in marker periods
+``rtr_range_model``               search start, hits, bins and residuals,
+                                  search cycles and stalls, histogram,
+                                  readout
+``walk_cycles``                   search cycles from the hits per group
+``rtr_offset_model``              ``O(k)``, ``OFFSET_SUM``, ``DRIFT_SUM``
+``range_packet``,                 result packet words
+``marker_packet``
+``loop_phase_bound`` and others   bounds with the loop on
+================================  ===========================================
 
 The workload run prints the longest search as ``FIGURE search_cycles N``,
 which must be 256, and the events accepted and cycles elapsed in a phase
