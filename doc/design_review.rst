@@ -1,0 +1,192 @@
+Design review of the plan
+=========================
+
+The plan was reviewed before design work by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's
+own hazards. Only faults that could be shown with a failing case were
+kept. Findings are grouped as ordinary operation (O), limits, errors and
+mode changes (L), and budgets (B). The fixes are part of the plan and of
+``doc/interface.rst``, and the testbench runs are named by their ``+test``
+value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - The histogram takes one update per cycle and the search makes four.
+       With markers 1,000 ticks apart and 1,024-tick bins every walked
+       epoch hits, and an 8-entry queue stretches the search to 1,017
+       cycles.
+     - serious
+     - A 32-entry hit queue, so a run of 42 in-window epochs still walks in
+       256 cycles. Longer runs stall one cycle per excess hit, counted in
+       ``SEARCH_STALLS``.
+     - search_run42, search_window_all
+   * - O2
+     - Closing symbols on photons at 1 ns slots, G = 4 and one photon per
+       symbol puts the marker epoch about 20 ns late, a 3 m range bias that
+       moves with signal level. After a dark stretch the lanes fall behind.
+     - serious
+     - A symbol-boundary strobe with its epoch, delayed past the intake's
+       latency. Lanes close on the strobe and the bank reports the boundary
+       epoch.
+     - low_rate_dark, demap_fast
+   * - O3
+     - An 8-bit stamp extended against the core's own count moves every
+       later epoch by up to 2.56 us after an event-domain reset, and a late
+       ``evt_clk`` can make events alternate by 256 ticks.
+     - serious
+     - A 48-bit tick counter in the event domain, a core copy loaded from a
+       Gray-coded sample, slip detection, and a timeline restart that
+       flushes the schedule, histograms and loop lock.
+     - evt_reset, low_rate_dark, timeline_slip
+   * - O4
+     - An SPI read cannot return its first data bit 50 ns after the
+       address, because the request needs two crossings.
+     - minor
+     - A turnaround byte between address and data.
+     - spi_cases
+   * - O5
+     - With one shared row address a window starting at index 4a + 1 needs
+       257 reads.
+     - minor
+     - Each bank has its own address, and banks below the start's
+       remainder read the next row.
+     - search_remainders
+   * - L1
+     - With all four scan clocks in phase at capture, the whole core and
+       all four trees switch on one edge, two to four times the charge of a
+       shift edge.
+     - serious
+     - One group is pulsed per capture, at least one test period after
+       group 3's last shift edge. The capture SDC still times all four in
+       phase.
+     - capture-mode timing, capture and shift checks in the scan
+       simulation
+   * - L2
+     - With events every tick and the core held in reset, the FIFO write
+       pointer runs on and the read side later sees overwritten words. The
+       port also took transfers while its logic was in reset.
+     - serious
+     - The intake is reset as a unit. Both FIFO sides are held until both
+       domains are out, events offered meanwhile are counted, and either
+       reset restarts the timeline.
+     - evt_reset, core_reset
+   * - L3
+     - The first search after reset reads schedule words never written, and
+       the first histogram adds onto power-up contents.
+     - serious
+     - A written-entry count masks unwritten indices, both histogram halves
+       are cleared after each flush, and markers are dropped and counted
+       until that is done.
+     - four-state simulation after reset, core_reset
+   * - L4
+     - A two-entry write buffer that yields only when full stretches a
+       search to 258 cycles at 128-cycle marker spacing, and an entry can
+       stay out of the SRAM across back-to-back searches.
+     - serious
+     - Markers at least 260 cycles apart, a four-entry buffer that drains
+       between searches, no yield inside a search except on overflow, and
+       forwarding from the buffer.
+     - workload, marker_buffer
+   * - L5
+     - A reset synchroniser on ``spi_sclk`` shifts the first write after
+       reset, a read without turnaround returns wrong bits, and a write
+       ending during core reset is lost without trace.
+     - serious
+     - The slave's counter and shift register are reset asynchronously by
+       ``spi_csn`` high or ``rst_n`` low, reads have a turnaround byte and a
+       ready flag. The register file is not reset by a core soft reset and
+       leaves ``rst_n`` long before a frame can end, so no write is lost and
+       no flag is needed.
+     - spi_cases, core_reset
+   * - B1
+     - Between 17 and 21 lanes a 64-alignment sweep still takes four marker
+       periods, so lanes added to reach 31,000 cells add no speed.
+     - serious
+     - Offsets are taken modulo the symbol length and a sweep covers
+       min(64, 16 + G) alignments, so every added lane shortens
+       acquisition. NUM_LANES stays within 8 to 24, nearest 31,000 cells.
+     - cell count per unit from the first synthesis in runs/, sweep
+   * - B2
+     - At the fast corner into 10 pF the forwarded clock pad rises in
+       1.91 ns and the data pad falls in 1.47 ns, about -0.57 ns of hold
+       slack at the pins with 5% derates.
+     - minor
+     - About 1 ns of fixed delay on the data outputs, or the forwarded
+       clock taken from an earlier tap, in the port budget.
+     - output hold on ``res_data`` at the fast corner in sign-off timing
+   * - B3
+     - The input pad's falling arc is 0.7 to 1 ns at the slow corner, so
+       falling data arrives later than budgeted and the clocks' high phase
+       stretches to about 5.5 ns.
+     - minor
+     - Port budgets use both arcs, and no path on ``core_clk`` or
+       ``evt_clk`` uses a half cycle.
+     - slow-corner sign-off timing of the event port and SPI output
+
+Second review of the plan
+-------------------------
+
+A second review worked the interface rules through the correlator, the
+NCO, the SPI slave and the intake. Each case is now settled in
+``doc/interface.rst`` and in the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 35 20
+
+   * - Case
+     - Failing case
+     - Outcome
+     - Covered by
+   * - R1
+     - A marker cut by a change of lane offsets sits at the same place in
+       every dwell, since dwells last one marker period, so it is cut in
+       every sweep.
+     - After a failed sweep the last dwell keeps its base for 32 more
+       symbols. A change voids one lane symbol, so 32 positions are cut and
+       a shift of 32 makes the marker whole in the next sweep, given
+       ``frame_symbols`` of at least 64.
+     - sweep, model self-test
+   * - R2
+     - The strobe epoch alone ignores the lane's offset, so the reported
+       epoch is off by up to one symbol depending on the alignment that
+       found the marker.
+     - The received marker epoch is the NCO boundary epoch ``B(m + 1)``
+       plus the lane offset times ``floor(SYMBOL_PERIOD / S)``.
+     - low_rate_dark, model self-test
+   * - R3
+     - The strobe follows the intake's worst-case latency, so photons of
+       the next symbols are already filed when it arrives, and a lane with
+       one open symbol mixes them.
+     - The strobe carries the symbol count, lanes file photons by
+       offset-corrected count, and later symbols stay open until their own
+       strobe.
+     - demap_fast, low_rate_dark
+   * - R4
+     - When ``rst_n`` is released in the middle of a frame, the slave
+       starts counting at a wrong bit.
+     - After ``rst_n`` is released the slave stays in reset until
+       ``spi_csn`` has been high, so the cut frame is ignored.
+     - spi_cases
+   * - R5
+     - A negative phase correction moves the count back over a boundary,
+       and the boundary's strobe is issued twice.
+     - One strobe per count, issued only when the count passes the highest
+       count already issued.
+     - model self-test, workload with the loop on
+   * - R6
+     - ``evt_clk`` stops and restarts without a reset, and later epochs are
+       extended against a copy that ran on.
+     - A detected slip is an intake reset. Events are discarded, the copy
+       is reloaded, and the schedule, histograms and loop lock are flushed
+       before events are accepted again.
+     - timeline_slip
