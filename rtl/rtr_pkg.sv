@@ -53,6 +53,7 @@ package rtr_pkg;
     logic [15:0]               hist_markers;
     logic [EPOCH_W-1:0]        far_start;
     logic [COARSE_W-1:0]       far_period;
+    logic [COARSE_W-1:0]       nco_load_tick;
   } rtr_config_t;
 
   // Counters and state read back through the register file
@@ -78,6 +79,11 @@ package rtr_pkg;
     logic [COARSE_W-1:0]       offset_sum;
     logic [COARSE_W-1:0]       drift_sum;
     logic [15:0]               offset_count;
+    logic [15:0]               events_held;
+    logic [15:0]               packets_dropped;
+    logic                      nco_running;
+    logic                      nco_load_pending;
+    logic [COARSE_W-1:0]       first_tick;
   } rtr_status_t;
 
 endpackage
