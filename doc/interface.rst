@@ -139,7 +139,8 @@ Writing ``nco_load`` arms a load of the values in ``NCO_PHASE``,
 ``T0 = max(NCO_LOAD_TICK, tick at which the command reaches the core)``,
 so a testbench that writes a load tick in the future knows ``T0`` exactly.
 ``nco_load_pending`` is set from the write until the load, and
-``nco_running`` from the load until the next flush. With the loop disabled
+``nco_running`` from the load until the next flush. A load waits for
+``timeline_valid``, and a flush cancels a load that is still pending. With the loop disabled
 the phase at tick ``T >= T0`` is
 
 ``phase(T) = (NCO_PHASE + NCO_RATE * (T - T0)) mod 2^48``
@@ -439,7 +440,8 @@ at a load.
 Registers
 ---------
 
-Registers are 16 bits at 7-bit addresses. A field marked pulse acts once
+Registers are 16 bits at 7-bit addresses. A wide value takes consecutive
+addresses, low word first, and the unused top bits of its last word read 0. A field marked pulse acts once
 when written with 1 and reads 0. W1C clears when written with 1, and when
 the core sets the flag in the same cycle as the write the set wins.
 Unlisted addresses and bits read 0 and ignore writes, and writes to RO
@@ -500,7 +502,7 @@ Address    Register, bits          Access  Field
 0x03       ``FLAGS`` [3]           RO      ``acq_locked`` (F)
 0x03       ``FLAGS`` [4]           RO      ``loop_locked`` (F)
 0x03       ``FLAGS`` [5]           RO      ``nco_running`` (F)
-0x03       ``FLAGS`` [6]           RO      ``nco_load_pending``
+0x03       ``FLAGS`` [6]           RO      ``nco_load_pending`` (F)
 0x40       ``EVENTS_DISCARDED``    RO      ``events_discarded``
 0x41       ``EVENTS_HELD``         RO      ``events_held``, event-domain reset
 0x42       ``TDC_ERRORS``          RO      ``tdc_errors``
