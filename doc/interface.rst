@@ -248,9 +248,9 @@ An acquisition sweep covers ``A = min(64, S)`` alignments in
 ``ceil(A / NUM_LANES)`` dwells. In dwell ``k`` lane ``j`` has offset
 ``(k * NUM_LANES + j) mod S``, and ``k * NUM_LANES mod S`` is the base.
 A dwell lasts ``frame_symbols`` lane symbols, one marker period, so a sweep
-takes ``ceil(A / NUM_LANES)`` marker periods, and 32 symbols pass before
-the next sweep. At 16 lanes and ``G = 4`` that
-is two, and at ``G = 48`` it is four. ``frame_symbols`` must be at least 64.
+takes ``ceil(A / NUM_LANES)`` marker periods (two at 16 lanes and
+``G = 4``, four at ``G = 48``), and 32 symbols pass before the next sweep.
+``frame_symbols`` must be at least 64.
 
 The bank works in strobe counts. It becomes active at the first strobe
 ``na`` that it sees with ``acq_enable`` set and the NCO running, and its
@@ -264,13 +264,13 @@ to the base already in use changes nothing.
 At each strobe ``n`` the bank acts on the detections of strobe ``n - 3``:
 
 * Sweeping, with no detection: when ``n + 2`` is ``frame_symbols`` counts
-  after the start of the current dwell, it decides the next base. After the last dwell of a sweep the
-  lanes keep the last base for another 32 symbols and the next sweep
-  starts at base 0, so that a marker cut by a change of offset in one
-  sweep is whole in the next.
-* On a detection, which takes precedence, it locks (``acq_locked``) to the base under which that
-  lane symbol was filed. If a later base has been decided since, it
-  decides a change back at ``n + 2``.
+  after the start of the current dwell, it decides the next base. After
+  the last dwell of a sweep the lanes keep the last base for another 32
+  symbols and the next sweep starts at base 0, so that a marker cut by a
+  change of offset in one sweep is whole in the next.
+* On a detection, which takes precedence, it locks (``acq_locked``) to the
+  base under which that lane symbol was filed. If a later base has been
+  decided since, it decides a change back at ``n + 2``.
 * Locked, it makes no other change. When ``2 * frame_symbols`` strobes
   have passed since the last detection it acted on, it unlocks and starts
   a new sweep at base 0.
@@ -324,12 +324,13 @@ Hit queue and search length
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The schedule is in time order, so the hits of one search form a single run
-of consecutive indices. A search starts only when the queue is empty. They wait in a 32-entry queue, from which the
-histogram takes one per cycle. In each walk cycle the histogram first takes
+of consecutive indices. They wait in a 32-entry queue, from which the
+histogram takes one per cycle, and a search starts only when the queue is
+empty. In each walk cycle the histogram first takes
 one queued hit, then the hits of the group just compared enter the queue if
 they fit. If they do not, the walk stalls that cycle and the group tries
 again next cycle. A run of up to 42 in-window epochs (4 × 10 + 2 hits in 11
-cycles leave ``42 − 10 = 32`` entries) therefore walks in exactly 256
+cycles leave ``42 - 10 = 32`` entries) therefore walks in exactly 256
 cycles. Stall cycles are added to ``SEARCH_STALLS``, and
 ``LAST_SEARCH_CYCLES`` holds the cycles from the first read of the last
 search to its last group entering the queue, which is 256 plus its stalls
