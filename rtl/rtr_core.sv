@@ -104,7 +104,7 @@ module rtr_core
   // Schedule reads
   logic                       sched_read;
   logic [SCHED_INDEX_W-1:0]   sched_read_index;
-  logic                       sched_search_active;
+  logic                       sched_read_ready;
   logic                       sched_data_valid;
   logic [4*EPOCH_W-1:0]       sched_data;
   logic [3:0]                 sched_data_written;
@@ -145,11 +145,13 @@ module rtr_core
     .timeline_valid    (timeline_valid),
     .flush             (flush),
     .events_discarded  (status.events_discarded),
+    .events_held       (status.events_held),
     .tdc_errors        (status.tdc_errors),
     .slip_count        (status.slip_count),
     .timeline_slip     (status.timeline_slip),
     .photons           (status.photons),
-    .tx_markers        (status.tx_markers)
+    .tx_markers        (status.tx_markers),
+    .first_tick        (status.first_tick)
   );
 
   assign status.timeline_valid = timeline_valid;
@@ -162,9 +164,9 @@ module rtr_core
     .flush             (flush),
     .txm_valid         (txm_valid),
     .txm_epoch         (txm_epoch),
-    .search_active     (sched_search_active),
     .read              (sched_read),
     .read_index        (sched_read_index),
+    .read_ready        (sched_read_ready),
     .data_valid        (sched_data_valid),
     .data              (sched_data),
     .data_written      (sched_data_written),
@@ -258,9 +260,9 @@ module rtr_core
     .hist_markers      (cfg.hist_markers),
     .rxm_valid         (rxm_valid),
     .rxm_epoch         (rxm_epoch),
-    .sched_search_active(sched_search_active),
     .sched_read        (sched_read),
     .sched_read_index  (sched_read_index),
+    .sched_read_ready  (sched_read_ready),
     .sched_data_valid  (sched_data_valid),
     .sched_data        (sched_data),
     .sched_data_written(sched_data_written),
