@@ -1,0 +1,91 @@
+// SPI register interface: slave on spi_sclk and register file on the core clock
+module spi_regs
+  import rtr_pkg::*;
+(
+  input  logic        spi_sclk,
+  input  logic        spi_csn,
+  input  logic        spi_mosi,
+  output logic        spi_miso,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        clk,
+  input  logic        regs_rst_n,
+  input  logic        core_rst_n,
+  input  logic        scan_en,
+  input  rtr_status_t status,
+  output rtr_config_t cfg,
+  output logic        nco_load,
+  output logic        core_soft_reset,
+  output logic        evt_soft_reset
+);
+
+  // Slave reset
+  // spi_csn high clears the slave, which needs no synchroniser because
+  // spi_sclk idles low. After rst_n the slave also waits until the core has
+  // seen spi_csn high once, so the rest of a frame cut by the reset is
+  // ignored. armed rises only while spi_csn holds the slave clear, so it
+  // never releases the slave by itself. In test modes rst_n alone resets
+  // the slave, so that scan controls it.
+  logic csn_seen;
+  logic armed;
+  logic slave_rst_n;
+
+  rtr_sync u_csn_sync (
+    .clk  (clk),
+    .rst_n(regs_rst_n),
+    .d    (spi_csn),
+    .q    (csn_seen)
+  );
+
+  always_ff @(posedge clk or negedge regs_rst_n) begin
+    if (!regs_rst_n)
+      armed <= 1'b0;
+    else if (csn_seen)
+      armed <= 1'b1;
+  end
+
+  assign slave_rst_n = test_mode ? rst_n : (~spi_csn & armed);
+
+  // Slave and register file
+  logic        request_toggle;
+  logic        request_read;
+  logic [6:0]  request_address;
+  logic [15:0] request_data;
+  logic        ack_toggle;
+  logic [15:0] read_data;
+
+  spi_slave u_slave (
+    .spi_sclk       (spi_sclk),
+    .slave_rst_n    (slave_rst_n),
+    .link_rst_n     (rst_n),
+    .scan_en        (scan_en),
+    .spi_mosi       (spi_mosi),
+    .spi_miso       (spi_miso),
+    .request_toggle (request_toggle),
+    .request_read   (request_read),
+    .request_address(request_address),
+    .request_data   (request_data),
+    .ack_toggle     (ack_toggle),
+    .read_data      (read_data)
+  );
+
+  reg_file u_reg_file (
+    .clk            (clk),
+    .regs_rst_n     (regs_rst_n),
+    .core_rst_n     (core_rst_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .request_toggle (request_toggle),
+    .request_read   (request_read),
+    .request_address(request_address),
+    .request_data   (request_data),
+    .ack_toggle     (ack_toggle),
+    .read_data      (read_data),
+    .status         (status),
+    .cfg            (cfg),
+    .nco_load       (nco_load),
+    .core_soft_reset(core_soft_reset),
+    .evt_soft_reset (evt_soft_reset)
+  );
+
+endmodule
