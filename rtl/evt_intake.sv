@@ -351,9 +351,11 @@ module evt_intake
   assign coarse = {core_tick[COARSE_W-1:STAMP_W] - {{(COARSE_W - STAMP_W - 1){1'b0}}, borrow}, read_stamp};
   assign deliver = accept & ~read_event[15];
 
+  // The output registers' gates also open in reset, so that their reset
+  // values load in a simulator that never sees core_rst_n fall.
   rtr_clock_gate u_epoch_gate (
     .clk      (clk),
-    .enable   (deliver),
+    .enable   (deliver | ~core_rst_n),
     .scan_en  (scan_en),
     .clk_gated(epoch_clk)
   );
@@ -385,7 +387,7 @@ module evt_intake
 
   rtr_clock_gate u_first_gate (
     .clk      (clk),
-    .enable   (accept & first_pending),
+    .enable   ((accept & first_pending) | ~core_rst_n),
     .scan_en  (scan_en),
     .clk_gated(first_clk)
   );
