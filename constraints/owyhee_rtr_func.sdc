@@ -71,8 +71,9 @@ set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sclk]
 
 # Reset pin
-# rst_n is asynchronous. In this mode it reaches only the reset synchronisers
-# and the SPI slave's clear, which spi_sclk idling low makes safe. We bound the
-# assertion path and leave release to the synchronisers.
+# rst_n is asynchronous. In this mode it reaches the reset synchronisers and
+# the SPI slave's request registers, whose clock idles while spi_csn holds the
+# slave clear after a reset. We bound the assertion path and leave release to
+# the synchronisers.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -6,7 +6,7 @@ design = "design.json"
 related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/owyhee_rtr/base/1_synth.v"
+synth = "build/flow/synth/owyhee_rtr.v"
 def = "build/flow/results/ihp-sg13g2/owyhee_rtr/base/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/owyhee_rtr/base/6_final.gds"
 
