@@ -331,7 +331,8 @@ module rtr_core
     .offset_valid      (offset_valid),
     .offset_value      (offset_value),
     .res_valid         (res_valid),
-    .res_data          (result_data)
+    .res_data          (result_data),
+    .packets_dropped   (status.packets_dropped)
   );
 
   // Scan-out shares the result data pins in test modes
