@@ -85,6 +85,8 @@ module rtr_core
   // Slot NCO and loop
   logic [PHASE_W-1:0]   nco_phase;
   logic [PHASE_W-1:0]   nco_rate;
+  logic                 nco_loading;
+  logic                 nco_running;
   logic [31:0]          symbol_period;
   logic                 error_valid;
   logic signed [SLOT_ERROR_W-1:0] error_value;
@@ -185,6 +187,8 @@ module rtr_core
     .photon_epoch      (photon_epoch),
     .core_tick         (core_tick),
     .timeline_valid    (timeline_valid),
+    .nco_loading       (nco_loading),
+    .nco_running       (nco_running),
     .nco_phase         (nco_phase),
     .nco_rate          (nco_rate),
     .symbol_period     (symbol_period),
@@ -208,18 +212,24 @@ module rtr_core
     .nco_phase_init    (cfg.nco_phase_init),
     .nco_rate_init     (cfg.nco_rate_init),
     .symbol_period_init(cfg.symbol_period_init),
+    .nco_load_tick     (cfg.nco_load_tick),
     .kp_shift          (cfg.loop_kp_shift),
     .ki_shift          (cfg.loop_ki_shift),
+    .core_tick         (core_tick),
     .timeline_valid    (timeline_valid),
     .error_valid       (error_valid),
     .error_value       (error_value),
     .nco_phase         (nco_phase),
     .nco_rate          (nco_rate),
     .symbol_period     (symbol_period),
+    .nco_loading       (nco_loading),
+    .nco_running       (nco_running),
+    .nco_load_pending  (status.nco_load_pending),
     .loop_locked       (status.loop_locked)
   );
 
   assign status.nco_rate = nco_rate;
+  assign status.nco_running = nco_running;
 
   corr_bank #(
     .NUM_LANES(NUM_LANES)
@@ -282,6 +292,7 @@ module rtr_core
   offset_est u_offset_est (
     .clk               (clk_core[3]),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .flush             (flush),
     .far_start         (cfg.far_start),
     .far_period        (cfg.far_period),
