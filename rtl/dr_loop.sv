@@ -84,9 +84,11 @@ module dr_loop
 
   assign error_scaled = {error_value, ERROR_SCALE'(0)};
 
+  // Every gate here also opens in reset, so that the gated registers take
+  // their reset values in a simulator that never sees rst_n fall.
   rtr_clock_gate u_term_gate (
     .clk      (clk),
-    .enable   (error_valid),
+    .enable   (error_valid || !rst_n),
     .scan_en  (scan_en),
     .clk_gated(term_clk)
   );
@@ -134,7 +136,7 @@ module dr_loop
 
   rtr_clock_gate u_rate_gate (
     .clk      (clk),
-    .enable   (nco_loading || term_valid),
+    .enable   (nco_loading || term_valid || !rst_n),
     .scan_en  (scan_en),
     .clk_gated(rate_clk)
   );
@@ -156,7 +158,7 @@ module dr_loop
 
   rtr_clock_gate u_phase_gate (
     .clk      (clk),
-    .enable   (nco_loading || (nco_running && timeline_valid)),
+    .enable   (nco_loading || (nco_running && timeline_valid) || !rst_n),
     .scan_en  (scan_en),
     .clk_gated(phase_clk)
   );

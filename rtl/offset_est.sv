@@ -31,9 +31,11 @@ module offset_est
   assign expected = marker_seen ? expected_next : far_start;
   assign offset_full = rxm_epoch - expected;
 
+  // Every gate here also opens in reset, so that the gated registers take
+  // their reset values in a simulator that never sees rst_n fall.
   rtr_clock_gate u_marker_gate (
     .clk      (clk),
-    .enable   (rxm_valid || flush),
+    .enable   (rxm_valid || flush || !rst_n),
     .scan_en  (scan_en),
     .clk_gated(marker_clk)
   );
@@ -74,7 +76,7 @@ module offset_est
 
   rtr_clock_gate u_sum_gate (
     .clk      (clk),
-    .enable   (offset_valid || flush),
+    .enable   (offset_valid || flush || !rst_n),
     .scan_en  (scan_en),
     .clk_gated(sum_clk)
   );
@@ -114,7 +116,7 @@ module offset_est
 
   rtr_clock_gate u_drift_gate (
     .clk      (clk),
-    .enable   (change_valid || flush),
+    .enable   (change_valid || flush || !rst_n),
     .scan_en  (scan_en),
     .clk_gated(drift_clk)
   );

@@ -126,9 +126,11 @@ module slot_demap
   logic [RATE_W+HALF_FINE_W-1:0] product_high;
   logic                          product_clk;
 
+  // Every gate here also opens in reset, so that the gated registers take
+  // their reset values in a simulator that never sees rst_n fall.
   rtr_clock_gate u_product_gate (
     .clk      (clk),
-    .enable   (photon_accept),
+    .enable   (photon_accept || !rst_n),
     .scan_en  (scan_en),
     .clk_gated(product_clk)
   );
@@ -165,7 +167,7 @@ module slot_demap
 
   rtr_clock_gate u_photon_phase_gate (
     .clk      (clk),
-    .enable   (product_valid),
+    .enable   (product_valid || !rst_n),
     .scan_en  (scan_en),
     .clk_gated(photon_phase_clk)
   );
@@ -199,7 +201,7 @@ module slot_demap
 
   rtr_clock_gate u_symbol_gate (
     .clk      (clk),
-    .enable   (photon_phase_valid),
+    .enable   (photon_phase_valid || !rst_n),
     .scan_en  (scan_en),
     .clk_gated(symbol_clk)
   );
@@ -276,7 +278,7 @@ module slot_demap
 
   rtr_clock_gate u_distance_gate (
     .clk      (clk),
-    .enable   (boundary_issue),
+    .enable   (boundary_issue || !rst_n),
     .scan_en  (scan_en),
     .clk_gated(distance_clk)
   );
@@ -310,7 +312,7 @@ module slot_demap
 
   rtr_clock_gate u_slice_gate (
     .clk      (clk),
-    .enable   (distance_valid),
+    .enable   (distance_valid || !rst_n),
     .scan_en  (scan_en),
     .clk_gated(slice_clk)
   );
@@ -364,7 +366,7 @@ module slot_demap
 
   rtr_clock_gate u_strobe_gate (
     .clk      (clk),
-    .enable   (slice_valid),
+    .enable   (slice_valid || !rst_n),
     .scan_en  (scan_en),
     .clk_gated(strobe_clk)
   );
