@@ -136,7 +136,8 @@ A symbol has ``S = 16 + G`` slots, where ``G`` is ``guard_slots``
 
 Writing ``nco_load`` arms a load of the values in ``NCO_PHASE``,
 ``NCO_RATE`` and ``SYMBOL_PERIOD``. The load takes effect at tick
-``T0 = max(NCO_LOAD_TICK, tick at which the command reaches the core)``,
+``T0 = max(NCO_LOAD_TICK, Tc + 1)``, where ``Tc`` is the core's tick in the
+cycle the command reaches the loop,
 so a testbench that writes a load tick in the future knows ``T0`` exactly.
 ``nco_load_pending`` is set from the write until the load, and
 ``nco_running`` from the load until the next flush. A load waits for
@@ -173,9 +174,11 @@ and ``T0 = 100``, a photon at ``{103, 1024}`` has
 Loop
 ~~~~
 
-With ``loop_enable`` set, each early-late error ``e`` adds
-``(e << 20) >>> kp_shift`` to the phase and ``(e << 20) >>> ki_shift`` to
-the rate (arithmetic shifts, so negative errors round down). The update
+With ``loop_enable`` set, each early-late error ``e`` subtracts
+``(e << 20) >>> kp_shift`` from the phase and ``(e << 20) >>> ki_shift``
+from the rate (arithmetic shifts, so negative errors round down). A
+positive error is a late photon, which means the NCO is ahead, so the
+correction must retard it. The update
 reaches the NCO at most eight cycles after the event leaves the intake
 FIFO. ``nco_rate`` in the status is the corrected rate. With the loop on,
 the phase advance per tick including a correction must stay below one
@@ -194,8 +197,9 @@ is issued for count ``n`` only when the symbol count passes the highest
 count issued, so there is exactly one strobe per count and a negative
 correction never repeats one. Counts are compared modulo 2\ :sup:`16`, a
 difference of 1 to 32,767 being a pass. If tick ``Tb`` is the last tick
-whose phase has a count below ``n``, the strobe carries ``n`` and the
-boundary epoch
+whose phase has a count below ``n`` when the strobe is issued (the tick
+before the first crossing), the strobe carries ``n`` and the boundary
+epoch
 
 | ``d = (n * 2^32 - phase(Tb)) mod 2^48``
 | ``B(n) = Tb * 4096 + min(4096, (d * SYMBOL_PERIOD) >> 32)``
