@@ -69,6 +69,10 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_cl
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sclk]
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sclk]
+# spi_csn also feeds the core's synchroniser that arms the slave after a
+# reset. A bound from the pin counts the 20 ns allowed outside it, so this one
+# is 30 ns to leave the same core period inside.
+set_max_delay 30.0 -ignore_clock_latency -from [get_ports spi_csn] -to [get_clocks core_clk]
 
 # Reset pin
 # rst_n is asynchronous. In this mode it reaches the reset synchronisers and
