@@ -35,6 +35,7 @@ module range_hist
     DRAIN,
     SCAN,
     DIVIDE,
+    ADD,
     REPORT
   } readout_state_t;
 
@@ -276,6 +277,7 @@ module range_hist
   logic [11:0]        quotient;
   logic [11:0]        mean;
   logic [40:0]        range_offset;
+  logic               range_carry;
 
   assign scan_count = pins_word[readout_half][31:22];
   assign mean = (peak_count == '0) ? 12'd0 : quotient;
@@ -310,6 +312,7 @@ module range_hist
       peak_count <= '0;
       peak_sum <= '0;
       divide_start <= 1'b0;
+      range_carry <= 1'b0;
       range_valid <= 1'b0;
       range_peak_bin <= '0;
       range_peak_count <= '0;
@@ -379,8 +382,14 @@ module range_hist
 
         DIVIDE: begin
           if (divide_done) begin
-            state <= REPORT;
+            state <= ADD;
           end
+        end
+
+        // The range is added in two halves of 30 bits
+        ADD: begin
+          {range_carry, range_value[29:0]} <= 31'(window_start[29:0]) + 31'(range_offset[29:0]);
+          state <= REPORT;
         end
 
         REPORT: begin
@@ -388,7 +397,7 @@ module range_hist
           range_peak_bin <= peak_bin;
           range_peak_count <= 16'(peak_count);
           range_mean_residual <= mean;
-          range_value <= window_start + EPOCH_W'(range_offset);
+          range_value[59:30] <= window_start[59:30] + 30'(range_offset[40:30]) + 30'(range_carry);
           state <= IDLE;
         end
 

@@ -52,7 +52,7 @@ module range_match
 
   // Received markers, one running and one waiting
   logic                 pending_valid;
-  logic [EPOCH_W-1:0]   pending_relative;
+  logic [EPOCH_W-1:0]   pending_epoch;
   logic                 pending_clk;
   logic                 walk_start;
   logic                 marker_take;
@@ -70,9 +70,9 @@ module range_match
 
   always_ff @(posedge pending_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending_relative <= '0;
+      pending_epoch <= '0;
     end else begin
-      pending_relative <= rxm_epoch - window_start;
+      pending_epoch <= rxm_epoch;
     end
   end
 
@@ -126,8 +126,9 @@ module range_match
     end
   end
 
-  // Each search keeps its marker in one of two registers, so that the
-  // reads of the previous search still in flight compare against their own
+  // Each search keeps its marker, less the window start, in one of two
+  // registers, so that the reads of the previous search still in flight
+  // compare against their own
   logic [1:0][EPOCH_W-1:0] relative;
 
   for (genvar t = 0; t < 2; t++) begin : g_relative
@@ -145,7 +146,7 @@ module range_match
       if (!rst_n) begin
         value <= '0;
       end else begin
-        value <= pending_relative;
+        value <= pending_epoch - window_start;
       end
     end
 
@@ -184,10 +185,13 @@ module range_match
   end
 
   // Reads in flight, matched to the schedule's latency
-  logic [READ_LATENCY-1:0]        flight_tag;
+  // The marker of each read is picked a cycle before its data arrives, to
+  // keep the select off the compare path.
+  logic [READ_LATENCY-2:0]        flight_tag;
   logic [READ_LATENCY-1:0]        flight_first;
   logic [READ_LATENCY-1:0]        flight_last;
   logic [READ_LATENCY-1:0][3:0]   flight_enable;
+  logic [EPOCH_W-1:0]             compare_relative;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -195,11 +199,13 @@ module range_match
       flight_first <= '0;
       flight_last <= '0;
       flight_enable <= '0;
+      compare_relative <= '0;
     end else begin
-      flight_tag <= {flight_tag[READ_LATENCY-2:0], walk_tag};
+      flight_tag <= {flight_tag[READ_LATENCY-3:0], walk_tag};
       flight_first <= {flight_first[READ_LATENCY-2:0], walk_count == '0};
       flight_last <= {flight_last[READ_LATENCY-2:0], walk_last};
       flight_enable <= {flight_enable[READ_LATENCY-2:0], lane_enable};
+      compare_relative <= relative[flight_tag[READ_LATENCY-2]];
     end
   end
 
@@ -221,7 +227,7 @@ module range_match
     .in_first     (flight_first[READ_LATENCY-1]),
     .in_last      (flight_last[READ_LATENCY-1]),
     .in_enable    (flight_enable[READ_LATENCY-1] & sched_data_written),
-    .in_relative  (relative[flight_tag[READ_LATENCY-1]]),
+    .in_relative  (compare_relative),
     .in_epoch     (sched_data),
     .out_valid    (compare_valid),
     .out_first    (compare_first),
