@@ -244,6 +244,17 @@ module range_match_tb;
     end
   end
 
+  // A histogram half never reads a bin on the edge that writes it, because
+  // the macro leaves that read undefined
+  always @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      if (rst_n && u_match.u_hist.read[h] && u_match.u_hist.write[h]
+          && u_match.u_hist.read_addr[h] == u_match.u_hist.write_addr[h]) begin
+        check(0, $sformatf("half %0d reads and writes bin %0d on one edge", h, u_match.u_hist.read_addr[h]));
+      end
+    end
+  end
+
   // Coverage of the two forwarding paths
   always @(posedge clk) begin
     if (u_store.pins_valid) begin
@@ -420,6 +431,20 @@ module range_match_tb;
       check_histogram($sformatf("remainder %0d", r));
     end
 
+    // The lag is held to 3,072, so that a search reaches back to the oldest
+    // of the last 4,096 entries and no further
+    $display("largest lag over a wrapped schedule");
+    restart(60'h0000_0000_0018_000, 5'd12, 12'd4095, 16'd64);
+    spacing = 64'd1 << 21;
+    fill_schedule(4200, base, spacing);
+    check(sched_count == 13'd4096 && sched_head == 12'd104, "count and head after 4,200 writes");
+    send_rx(marker_for(base, spacing, 103, 12));
+    wait_idle();
+    send_rx(marker_for(base, spacing, 1126, 12));
+    wait_idle();
+    check(last_search_cycles == 16'd256, "search over a wrapped schedule not 256 cycles");
+    check_histogram("largest lag");
+
     // Start remainders with every walked entry in the window, one bin each
     $display("start remainders, all 1,024 entries in the window");
     for (int r = 0; r < 4; r++) begin
@@ -498,7 +523,7 @@ module range_match_tb;
       spacing = 64'd1 << 21;
       fill_schedule(1000 + lane, base, spacing);
       forwards_before = store_forwards;
-      send_rx(base + u64'(window_start) + 64'd5);
+      send_rx(marker_for(base, spacing, 999 + lane, 12));
       step(29);
       send_rx(marker_for(base, spacing, 999 + lane, 12));
       step(10);
@@ -581,7 +606,7 @@ module range_match_tb;
 
     // Ping-pong: eight searches per half, then readout
     $display("ping-pong readout");
-    restart(60'h0000_0000_0080_000, 5'd13, 12'd0, 16'd0);
+    restart(60'h0000_0000_3FFF_F000, 5'd13, 12'd0, 16'd0);
     spacing = 64'd40000;
     fill_schedule(1500, base, spacing);
     for (int s = 0; s < 20; s++) begin
