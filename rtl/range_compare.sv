@@ -1,4 +1,4 @@
-// Four compare lanes: window test, then bin and residual of each hit
+// Four compare lanes: difference, then window test, bin and residual
 module range_compare
   import rtr_pkg::*;
 (
@@ -21,31 +21,17 @@ module range_compare
   output logic [3:0][11:0]             out_residual
 );
 
-  // An in-window offset is below 1024 << 31, so 41 bits of it are kept
-  localparam int OFFSET_W = 41;
-
-  // Difference and window test
+  // Difference
   logic [3:0][EPOCH_W-1:0]  offset;
-  logic [3:0]               in_window;
-  logic [5:0]               window_bit;
-
-  assign window_bit = 6'(bin_shift) + 6'd10;
+  logic [3:0][EPOCH_W-1:0]  held_offset;
+  logic [3:0]               held_enable;
+  logic                     lane_clk;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       offset[k] = in_relative - in_epoch[k*EPOCH_W +: EPOCH_W];
-      in_window[k] = 1'b1;
-      for (int i = 22; i < EPOCH_W; i++) begin
-        if (offset[k][i] && 6'(i) >= window_bit) begin
-          in_window[k] = 1'b0;
-        end
-      end
     end
   end
-
-  // Lane registers
-  logic [3:0][OFFSET_W-1:0] held_offset;
-  logic                     lane_clk;
 
   rtr_clock_gate u_lane_gate (
     .clk      (clk),
@@ -58,9 +44,7 @@ module range_compare
     if (!rst_n) begin
       held_offset <= '0;
     end else begin
-      for (int k = 0; k < 4; k++) begin
-        held_offset[k] <= offset[k][OFFSET_W-1:0];
-      end
+      held_offset <= offset;
     end
   end
 
@@ -69,18 +53,34 @@ module range_compare
       out_valid <= 1'b0;
       out_first <= 1'b0;
       out_last <= 1'b0;
-      out_hit <= '0;
+      held_enable <= '0;
     end else begin
       out_valid <= in_valid & ~flush;
       out_first <= in_first;
       out_last <= in_last;
-      out_hit <= in_enable & in_window & {4{in_valid}};
+      held_enable <= in_enable & {4{in_valid}};
     end
   end
 
-  // Bin and residual: offset bits b + 9 down to b - 12
-  logic [4:0]               field_shift;
-  logic [3:0][OFFSET_W-1:0] shifted;
+  // Window test, offset below 1024 << b
+  logic [5:0] window_bit;
+
+  assign window_bit = 6'(bin_shift) + 6'd10;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      out_hit[k] = held_enable[k];
+      for (int i = 22; i < EPOCH_W; i++) begin
+        if (held_offset[k][i] && 6'(i) >= window_bit) begin
+          out_hit[k] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Bin and residual, offset bits b + 9 down to b - 12
+  logic [4:0]              field_shift;
+  logic [3:0][EPOCH_W-1:0] shifted;
 
   assign field_shift = bin_shift - 5'd12;
 
