@@ -10,6 +10,14 @@ synth = "build/flow/synth/owyhee_rtr.v"
 def = "build/flow/results/ihp-sg13g2/owyhee_rtr/base/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/owyhee_rtr/base/6_final.gds"
 
+# Cell views with the pad ring's beside the kit's
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+       "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
+
 # Modes
 [[mode]]
 name = "func"
@@ -65,8 +73,65 @@ stage = "layout"
 reason = "scan flops and chains are swapped in and stitched after the floorplan, and each chain ends on a scan-out mux input"
 
 # Crossings
+# The SPI slave's request side clears on the pad reset itself. It is released
+# while spi_sclk is idle, because the slave stays clear until the core has
+# seen spi_csn high.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_regs.u_slave.request_*", "u_core.u_spi_regs.u_slave.u_ack_sync.*"]
+modes = ["func"]
+reason = "the request registers clear on rst_n and are released while spi_sclk idles, since the slave is then held clear by spi_csn"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the pad reset is asynchronous and reaches each domain through its own reset synchroniser"
+reason = "the pad reset is asynchronous and reaches each domain through a reset synchroniser of its own"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_core_reset_sync.stage2", "u_core.u_spi_regs.u_reg_file.g_setting[1].g_word.word[8]",
+        "u_core.u_evt_intake.u_evt_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core reset and evt_soft_reset enter the event domain, and the event reset enters the core, each through a reset synchroniser of the receiving domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_evt_intake.tick_gray", "u_core.u_evt_intake.held_gray",
+        "u_core.u_evt_intake.u_fifo.write_gray", "u_core.u_evt_intake.u_fifo.read_gray"]
+reason = "Gray counts of the event domain and the FIFO pointers, two flops a bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_regs.u_slave.request_toggle", "u_core.u_spi_regs.u_reg_file.ack_toggle"]
+reason = "the register file's request and acknowledge toggles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_csn"]
+to = ["u_core.u_spi_regs.u_csn_sync.*"]
+modes = ["func"]
+reason = "the select pin arms the slave after a reset once the core has seen it high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_evt_intake.u_fifo.g_row[*].word"]
+reason = "FIFO words are read only after the synchronised write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_regs.u_slave.request_read", "u_core.u_spi_regs.u_slave.request_address",
+        "u_core.u_spi_regs.u_slave.request_data"]
+reason = "the slave holds its request until the core has taken it on the synchronised request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_regs.u_reg_file.read_data"]
+reason = "the core holds read data once its acknowledge toggles, and the slave loads them only when the synchronised acknowledge matches"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi_regs.armed"]
+modes = ["func"]
+reason = "armed rises only while spi_csn holds the slave clear, so it never releases the slave by itself, and it falls only with the register file's reset"
