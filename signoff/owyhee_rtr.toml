@@ -72,13 +72,6 @@ ports = ["res_data[0]", "res_data[1]", "res_data[2]", "res_data[3]", "res_data[4
 stage = "layout"
 reason = "scan flops and chains are swapped in and stitched after the floorplan, and each chain ends on a scan-out mux input"
 
-# The event word's channel bits carry the detector channel, which the
-# receiver treats alike, so their pins read nothing.
-[[allow]]
-what = "unread_input"
-names = ["evt_data[12]", "evt_data[13]"]
-reason = "the detector channel field of the event word is not used by the receiver, and the pins stay for the board's pinout"
-
 # Crossings
 # The SPI slave's request side clears on the pad reset itself. It is released
 # while spi_sclk is idle, because the slave stays clear until the core has
