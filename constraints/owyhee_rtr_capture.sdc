@@ -15,11 +15,14 @@ create_generated_clock -name res_clk -source [get_ports scan_clk3] -divide_by 1 
 
 # Mode selection
 # test_mode high selects the scan clock at every test clock mux and bypasses
-# the reset synchronisers, so rst_n acts as a data pin in this mode.
+# the reset synchronisers.
 set_case_analysis 1 [get_ports test_mode]
 # scan_en low puts every scan flop on its functional input and every clock
 # gate on its own enable.
 set_case_analysis 0 [get_ports scan_en]
+# The tester holds rst_n high through capture as well, so the bypassed resets
+# never reach a register in this mode.
+set_case_analysis 1 [get_ports rst_n]
 
 source [file join [file dirname [info script]] owyhee_rtr_common.sdc]
 
@@ -39,11 +42,11 @@ for {set group 0} {$group < 4} {incr group} {
 }
 
 # Other data pins
-# The event and SPI inputs, rst_n and spi_miso are timed on group 0, which
-# holds the intake's capture registers and the SPI slave. The rest of the
-# result port is timed on group 3, which holds the result formatter.
+# The event and SPI pins are timed on group 0 and the rest of the result port
+# on group 3. Their launching and capturing registers may sit in any group,
+# which this mode covers by timing the groups in phase.
 set group0_origin [at_mean_arrival scan_clk0]
-set group0_inputs [get_ports {evt_data[8] evt_data[9] evt_data[10] evt_data[11] evt_data[12] evt_data[13] evt_data[14] evt_data[15] evt_valid spi_csn spi_mosi rst_n}]
+set group0_inputs [get_ports {evt_data[8] evt_data[9] evt_data[10] evt_data[11] evt_data[12] evt_data[13] evt_data[14] evt_data[15] evt_valid spi_csn spi_mosi}]
 set_input_delay {*}$group0_origin -max 16.0 $group0_inputs
 set_input_delay {*}$group0_origin -min 0.0 $group0_inputs
 # spi_miso leaves on the falling edge of the SPI slave's clock, and the tester

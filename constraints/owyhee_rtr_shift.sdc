@@ -40,9 +40,9 @@ for {set group 0} {$group < 4} {incr group} {
 }
 
 # Other data pins
-# The event and SPI inputs and spi_miso are timed on group 0, which holds the
-# intake's capture registers and the SPI slave. The rest of the result port is
-# timed on group 3, which holds the result formatter.
+# The event and SPI pins are timed on group 0 and the rest of the result port
+# on group 3. Their launching and capturing registers may sit in any group,
+# which the bounds on functional data below allow for.
 set group0_origin [at_mean_arrival scan_clk0]
 set group0_inputs [get_ports {evt_data[8] evt_data[9] evt_data[10] evt_data[11] evt_data[12] evt_data[13] evt_data[14] evt_data[15] evt_valid spi_csn spi_mosi}]
 set_input_delay {*}$group0_origin -max 16.0 $group0_inputs
@@ -58,13 +58,12 @@ set_output_delay {*}$group3_origin -max 16.0 $group3_outputs
 set_output_delay {*}$group3_origin -min 0.0 $group3_outputs
 
 # Functional data during shift
-# While scan_en is high every scan flop takes its scan data pin and every clock
-# gate is open, so what the data pins bring to a flop's D pin or a gate's
-# enable is not sampled until capture. A scan-in pin two groups after the
-# intake's registers would otherwise show a 6 ns miss that cannot happen. We
-# bound these paths to one test period rather than cut them. The scan flops'
-# Liberty function (SCD while SCE is high) shows that the group offset does
-# not apply, and the chain flush simulation toggles these pins while shifting.
+# While scan_en is high every scan flop takes its scan data pin (SCD while SCE
+# is high, by the cell's function) and every clock gate is open, so a flop's
+# D pin and a gate's enable are not sampled until capture. The group offset
+# would give a scan-in pin two groups after an intake register a 6 ns miss
+# that cannot happen, so we bound these paths to one test period instead of
+# cutting them.
 set data_inputs [get_ports {evt_data[*] evt_valid spi_csn spi_mosi}]
 set functional_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"]
 set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *] -filter "lib_pin_name == GATE"]
