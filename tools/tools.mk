@@ -1,0 +1,16 @@
+# Tools behind each step (tools/README.rst)
+
+TOOLS_DIR := tools
+
+# Synthesis
+SYNTHESIS_SCRIPT := $(TOOLS_DIR)/synth.tcl
+RUN_SYNTHESIS = SYNTH_TOP=$(DESIGN_TOP) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(FLOW_THREADS) \
+	gatesyn $(SYNTHESIS_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1
+
+# Place and route, by the OpenROAD flow scripts
+ROUTER_EXE := /usr/local/bin/laypnr
+RUN_ROUTER = $(ROUTER_EXE) -threads $(FLOW_THREADS) -no_splash -exit
+
+# Equivalence of the last flow netlist with the RTL
+RUN_EQUIVALENCE = RTL_FILES="$(RTL_FILES)" $(TOOLS_DIR)/equivalence.sh
