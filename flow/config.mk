@@ -1,0 +1,50 @@
+# owyhee_rtr on ihp-sg13g2 for the OpenROAD flow scripts
+
+FLOW_SRC := $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
+
+export DESIGN_NAME = owyhee_rtr
+export PLATFORM = ihp-sg13g2
+
+# Synthesis comes in as a netlist, SYNTH_NETLIST_FILES, set by flow.mk
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(FLOW_SDC)
+
+# SRAM views
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_VIEWS)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_VIEWS)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_VIEWS)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_VIEWS)/lib/$(m)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# Floorplan
+# Synthesis gives 0.914 mm2 of cells with 10,947 flops (NUM_LANES = 16). The
+# scan twins add 14.5 um2 a flop, 0.159 mm2, and the clock tree with timing and
+# hold repair about 18% more, so the cells end near 1.266 mm2. With the six
+# SRAMs (1.584 mm2) a core at 52% needs 5.48 mm2, a square of 2,341 um: 619
+# rows of 3.78 um by 4,875 sites of 0.48 um. Each side then takes 61.6 um for
+# the core ring and its joints to the pads, 180 um of pads, 70 um of bond pads
+# and 70 um to the seal ring, so the die is 3,103.4 um square. The core's
+# corner sits on the site and row grid counted from the die's origin.
+export DIE_AREA = 0 0 3103.38 3103.38
+export CORE_AREA = 381.6 381.78 2721.6 2721.6
+export FOOTPRINT_TCL = $(FLOW_SRC)/pad_ring.tcl
+export MAKE_TRACKS = $(FLOW_SRC)/tracks.tcl
+export DONT_BUFFER_PORTS = 1
+export MAX_ROUTING_LAYER = Metal5
+export PRE_FLOORPLAN_TCL = $(FLOW_SRC)/keep_clock_muxes.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SRC)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SRC)/macro_place.tcl
+export MACRO_PLACE_HALO = 0 0
+export PDN_TCL = $(FLOW_SRC)/pdn.tcl
+
+# Placement
+# Timing-driven global placement runs with the scan flops already in, since
+# they are swapped at the floorplan. On the full design it took the worst
+# placed slack from -1.50 to -1.17 ns and the failing ends from 49 to 9.
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SRC)/scan_stitch.tcl
+export SCAN_CHAIN_REPORT = $(WORK_HOME)/reports/chains.txt

@@ -1,0 +1,391 @@
+# Shift groups and scan chains, after global placement
+
+# Every register belongs to one clock cluster: a clock gate with all the
+# registers behind it, or a tile of ungated registers of one domain. Each
+# cluster goes whole to one of the four shift groups (a tile may be split to
+# even out the counts), and its clock root moves to that group's test clock
+# mux. Each group then gives two chains, stitched by location.
+
+set block [ord::get_db_block]
+set report_file $::env(SCAN_CHAIN_REPORT)
+
+proc center { inst } {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc net_of { iterm block name } {
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc move_pin { iterm net } {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# Test clock muxes
+# One mux per domain and group sits in u_core's g_clock_mux[g], named
+# u_core_mux, u_evt_mux and u_spi_mux.
+set mux_nets [dict create]
+set mux_of_net [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if { [regexp {^u_core\.g_clock_mux\[(\d)\]\.u_(core|evt|spi)_mux\.} $name -> group domain] } {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] } {
+        dict set mux_nets $domain $group [$iterm getNet]
+        dict set mux_of_net [[$iterm getNet] getName] [list $domain $group]
+      }
+    }
+  }
+}
+foreach domain {core evt spi} {
+  if { ![dict exists $mux_nets $domain] || [dict size [dict get $mux_nets $domain]] != 4 } {
+    error "test clock muxes of domain $domain not found"
+  }
+}
+
+# Clock clusters
+# Trace each register's clock up to a mux, through clock gates, buffers and
+# inverters. The topmost cell on the way is the cluster's root.
+set registers {}
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_sdf* [[$inst getMaster] getName]] } {
+    lappend registers $inst
+  }
+}
+set clusters [dict create]
+set cluster_members [dict create]
+foreach reg $registers {
+  set root [$reg findITerm CLK]
+  set key ""
+  while { 1 } {
+    set net [$root getNet]
+    if { $net eq "NULL" } {
+      error "[$reg getName] has no clock"
+    }
+    if { [dict exists $mux_of_net [$net getName]] } {
+      lassign [dict get $mux_of_net [$net getName]] domain group
+      break
+    }
+    set driver [driver_of $net]
+    if { $driver eq "NULL" } {
+      error "clock of [$reg getName] has no driver"
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if { [string match *gcp* $master] } {
+      set root [$cell findITerm CLK]
+    } elseif { [regexp {^sg13g2_(buf|inv)_} $master] } {
+      set root [$cell findITerm A]
+    } else {
+      error "clock of [$reg getName] comes through $master [$cell getName]"
+    }
+    set key [$cell getName]
+  }
+  if { $key eq "" } {
+    set key "free:$domain:[$reg getName]"
+  }
+  dict set clusters $key domain $domain
+  dict set clusters $key root $root
+  dict lappend cluster_members $key $reg
+}
+
+# Group targets, equal within one register
+set total [llength $registers]
+set group_count {0 0 0 0}
+for { set group 0 } { $group < 4 } { incr group } {
+  lappend target [expr {$total / 4 + ($group < $total % 4 ? 1 : 0)}]
+}
+
+set core [$block getCoreArea]
+set core_x [$core xMin]
+set core_y [$core yMin]
+set core_w [expr {[$core xMax] - $core_x}]
+set core_h [expr {[$core yMax] - $core_y}]
+
+# Quadrant of the core for a point
+proc quadrant_of { x y core } {
+  set column [expr {($x - [$core xMin]) * 2 / [$core dx]}]
+  set row [expr {($y - [$core yMin]) * 2 / [$core dy]}]
+  return [expr {min(1, $column) + 2 * min(1, $row)}]
+}
+
+# Gated clusters, largest first
+# Each goes to the group, among those with room for it, that holds the fewest
+# registers in the cluster's quadrant so far, so that every group covers the
+# whole core.
+set gated {}
+dict for {key info} $clusters {
+  if { ![string match free:* $key] } {
+    lappend gated [list [llength [dict get $cluster_members $key]] $key]
+  }
+}
+set quadrant_count [dict create]
+for { set group 0 } { $group < 4 } { incr group } {
+  for { set quadrant 0 } { $quadrant < 4 } { incr quadrant } {
+    dict set quadrant_count $group,$quadrant 0
+  }
+}
+set assignment [dict create]
+foreach entry [lsort -integer -decreasing -index 0 [lsort -index 1 $gated]] {
+  lassign $entry size key
+  set x 0
+  set y 0
+  foreach reg [dict get $cluster_members $key] {
+    lassign [center $reg] reg_x reg_y
+    incr x $reg_x
+    incr y $reg_y
+  }
+  set quadrant [quadrant_of [expr {$x / $size}] [expr {$y / $size}] $core]
+  set best -1
+  for { set group 0 } { $group < 4 } { incr group } {
+    set room [expr {[lindex $target $group] - [lindex $group_count $group]}]
+    if { $room < $size } {
+      continue
+    }
+    set load [dict get $quadrant_count $group,$quadrant]
+    if { $best < 0 || $load < $best_load || ($load == $best_load && $room > $best_room) } {
+      set best $group
+      set best_load $load
+      set best_room $room
+    }
+  }
+  if { $best < 0 } {
+    error "clock gate $key with $size registers fits in no shift group"
+  }
+  dict set assignment $key $best
+  lset group_count $best [expr {[lindex $group_count $best] + $size}]
+  dict incr quadrant_count $best,$quadrant $size
+}
+
+# Ungated registers by tile
+# An 8 by 8 grid over the core, walked row by row in alternating direction.
+# A tile goes to the open group with the fewest registers in its quadrant,
+# and is split only where that group fills up.
+set tiles 8
+set open {}
+for { set group 0 } { $group < 4 } { incr group } {
+  lappend open [expr {[lindex $target $group] - [lindex $group_count $group]}]
+}
+foreach domain {core evt spi} {
+  set tile_members [dict create]
+  dict for {key info} $clusters {
+    if { [string match "free:$domain:*" $key] } {
+      lassign [center [dict get $cluster_members $key]] x y
+      set column [expr {min($tiles - 1, ($x - $core_x) * $tiles / $core_w)}]
+      set row [expr {min($tiles - 1, ($y - $core_y) * $tiles / $core_h)}]
+      set step [expr {$row % 2 ? $tiles - 1 - $column : $column}]
+      dict lappend tile_members [expr {$row * $tiles + $step}] [list $x $key [quadrant_of $x $y $core]]
+    }
+  }
+  foreach tile [lsort -integer [dict keys $tile_members]] {
+    set group -1
+    foreach member [lsort -integer -index 0 [lsort -index 1 [dict get $tile_members $tile]]] {
+      set quadrant [lindex $member 2]
+      if { $group < 0 || [lindex $open $group] == 0 } {
+        set group -1
+        for { set candidate 0 } { $candidate < 4 } { incr candidate } {
+          if { [lindex $open $candidate] == 0 } {
+            continue
+          }
+          set load [dict get $quadrant_count $candidate,$quadrant]
+          if { $group < 0 || $load < $best_load } {
+            set group $candidate
+            set best_load $load
+          }
+        }
+      }
+      dict set assignment [lindex $member 1] $group
+      lset open $group [expr {[lindex $open $group] - 1}]
+      lset group_count $group [expr {[lindex $group_count $group] + 1}]
+      dict incr quadrant_count $group,$quadrant
+    }
+  }
+}
+
+# Clock roots to their group's mux
+dict for {key group} $assignment {
+  set info [dict get $clusters $key]
+  move_pin [dict get $info root] [dict get $mux_nets [dict get $info domain] $group]
+}
+
+# Scan enable on every clock gate
+set scan_en_net [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
+set loose_ties {}
+foreach inst [$block getInsts] {
+  if { [string match *gcp* [[$inst getMaster] getName]] } {
+    set enable [$inst findITerm SCE]
+    set old [$enable getNet]
+    if { $old ne $scan_en_net } {
+      move_pin $enable $scan_en_net
+      if { $old ne "NULL" } {
+        lappend loose_ties [$old getName]
+      }
+    }
+  }
+}
+
+# Chains
+# Each group splits at its median height into a south and a north chain.
+# A chain runs in columns from west to east, up and down in turn, so that it
+# starts near the scan-in pads in the south-west and ends near the scan-out
+# pads on the east edge.
+set members [dict create]
+dict for {key group} $assignment {
+  foreach reg [dict get $cluster_members $key] {
+    lassign [center $reg] x y
+    dict lappend members $group [list $x $y $reg]
+  }
+}
+
+set chains [dict create]
+for { set group 0 } { $group < 4 } { incr group } {
+  set by_height [lsort -integer -index 1 [dict get $members $group]]
+  set half [expr {[llength $by_height] / 2}]
+  set parts [list [lrange $by_height 0 [expr {$half - 1}]] [lrange $by_height $half end]]
+  foreach part $parts chain [list [expr {2 * $group}] [expr {2 * $group + 1}]] {
+    set x_min [tcl::mathfunc::min {*}[lmap m $part {lindex $m 0}]]
+    set x_max [tcl::mathfunc::max {*}[lmap m $part {lindex $m 0}]]
+    set y_min [tcl::mathfunc::min {*}[lmap m $part {lindex $m 1}]]
+    set y_max [tcl::mathfunc::max {*}[lmap m $part {lindex $m 1}]]
+    set area [expr {double($x_max - $x_min + 1) * ($y_max - $y_min + 1)}]
+    set strip [expr {max(1, int(sqrt(3.0 * $area / [llength $part])))}]
+    set order {}
+    foreach m $part {
+      set column [expr {([lindex $m 0] - $x_min) / $strip}]
+      set height [expr {$column % 2 ? -[lindex $m 1] : [lindex $m 1]}]
+      lappend order [list $column $height [lindex $m 2]]
+    }
+    set order [lmap m [lsort -integer -index 0 [lsort -integer -index 1 $order]] {lindex $m 2}]
+
+    # A chain must not end on a synchroniser's first stage, whose output would
+    # then reach a pin. The last register that is none takes the end instead.
+    set last [expr {[llength $order] - 1}]
+    set swap $last
+    while { $swap >= 0 && [regexp {(^|\.)stage1(\[\d+\])?(\$\S*)?$} [string map {\\ ""} [[lindex $order $swap] getName]]] } {
+      incr swap -1
+    }
+    if { $swap < 0 } {
+      error "chain $chain holds only synchroniser stages"
+    }
+    set end_reg [lindex $order $swap]
+    set order [lreplace $order $swap $swap [lindex $order $last]]
+    lset order $last $end_reg
+    dict set chains $chain $order
+  }
+}
+
+# Stitching
+# SCD of each register takes the Q net of the one before it. The first takes
+# its chain's evt_data pad, and the last replaces the tie on u_core's
+# scan_out bit, which the RTL leaves at 0 for the flow.
+set lines {}
+for { set chain 0 } { $chain < 8 } { incr chain } {
+  set order [dict get $chains $chain]
+  set scan_in [[[$block findInst u_pad_evt_data_$chain] findITerm p2c] getNet]
+  set previous $scan_in
+  foreach reg $order {
+    move_pin [$reg findITerm SCD] $previous
+    set previous [net_of [$reg findITerm Q] $block "scan_q_[$reg getName]"]
+  }
+
+  set pad_net [[[$block findInst u_pad_res_data_$chain] findITerm c2p] getNet]
+  set tie_net ""
+  set frontier [list $pad_net]
+  for { set depth 0 } { $depth < 4 && $tie_net eq "" } { incr depth } {
+    set next {}
+    foreach net $frontier {
+      set driver [driver_of $net]
+      if { $driver eq "NULL" } {
+        continue
+      }
+      set cell [$driver getInst]
+      if { [string match sg13g2_tielo [[$cell getMaster] getName]] } {
+        set tie_net $net
+        break
+      }
+      foreach iterm [$cell getITerms] {
+        if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  if { $tie_net eq "" } {
+    error "no scan_out tie found behind res_data pad $chain"
+  }
+  set tie [[driver_of $tie_net] getInst]
+  foreach iterm [$tie_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      move_pin $iterm $previous
+    }
+  }
+  odb::dbInst_destroy $tie
+  odb::dbNet_destroy $tie_net
+
+  lappend lines "chain $chain group [expr {$chain / 2}] length [llength $order] scan_in u_pad_evt_data_$chain/p2c scan_out u_pad_res_data_$chain/c2p last [[lindex $order end] getName]"
+}
+
+# Ties left without loads by the clock gates
+foreach name [lsort -unique $loose_ties] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  if { $loads == 0 } {
+    set driver [driver_of $net]
+    if { $driver ne "NULL" } {
+      odb::dbInst_destroy [$driver getInst]
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+# Chain description
+file mkdir [file dirname $report_file]
+set out [open $report_file w]
+puts $out "# Scan chains of [$block getName], stitched after global placement"
+puts $out "registers $total groups 4 chains 8"
+for { set group 0 } { $group < 4 } { incr group } {
+  set gates 0
+  set free 0
+  dict for {key assigned} $assignment {
+    if { $assigned == $group } {
+      if { [string match free:* $key] } { incr free } else { incr gates }
+    }
+  }
+  puts $out "group $group registers [lindex $group_count $group] clock_gates $gates ungated $free clock scan_clk$group"
+}
+foreach line $lines {
+  puts $out $line
+}
+for { set chain 0 } { $chain < 8 } { incr chain } {
+  puts $out "order $chain"
+  foreach reg [dict get $chains $chain] {
+    puts $out "  [$reg getName]"
+  }
+}
+close $out
+puts "Scan chains: $total registers in 8 chains, groups [join $group_count { }]"
