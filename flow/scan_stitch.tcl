@@ -328,7 +328,7 @@ for { set chain 0 } { $chain < 8 } { incr chain } {
     set frontier $next
   }
   if { $tie_net eq "" } {
-    error "no scan_out tie found behind res_data pad $chain"
+    error "no tie cell behind res_data pad $chain: the RTL must drive u_core's scan_out from kept tie cells"
   }
   set tie [[driver_of $tie_net] getInst]
   foreach iterm [$tie_net getITerms] {
