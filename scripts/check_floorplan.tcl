@@ -202,6 +202,18 @@ foreach {side count vdd iovdd} {east 24 1 2 north 15 1 1 west 16 2 1 south 13 2 
           [dict get $counted sg13g2_IOPadIOVss] == $iovdd } \
     "$side: [llength $pads] pads of $count, VDD/VSS pairs [dict get $counted sg13g2_IOPadVdd] of $vdd, IOVDD/IOVSS pairs [dict get $counted sg13g2_IOPadIOVdd] of $iovdd"
 }
+set abutting {}
+foreach side {north east south west} {
+  set axis [expr {$side in {north south} ? 2 : 3}]
+  set ordered [lsort -integer -index $axis [dict get $side_pads $side]]
+  for { set index 1 } { $index < [llength $ordered] } { incr index } {
+    set gap [expr {[lindex $ordered $index $axis] - [lindex $ordered [expr {$index - 1}] $axis] - [ord::microns_to_dbu 80.0]}]
+    if { $gap <= 0 } {
+      lappend abutting "[lindex $ordered [expr {$index - 1}] 0] and [lindex $ordered $index 0]"
+    }
+  }
+}
+check { [llength $abutting] == 0 } "no two pads abut, so I/O fillers stand between them: [expr {[llength $abutting] ? [join $abutting {, }] : {all apart}}]"
 set south [lsort -integer -index 2 [dict get $side_pads south]]
 check { [lindex $south 0 0] eq "u_pad_core_clk" } "core_clk is the first pad from the south-west corner"
 
