@@ -51,10 +51,11 @@ set_output_delay {*}$spi_origin -min 0.0 [get_ports spi_miso]
 
 # Event intake crossing
 # evt_clk and core_clk share a reference but have no known phase. Only the
-# FIFO's Gray pointers, its held words and the Gray sample of the tick counter
-# cross, each into a two-flop synchroniser or qualified by one, and the
-# resets of each side go through the other side's synchroniser. One core
-# period bounds the skew between the bits of a Gray count.
+# FIFO's Gray pointers and held words and the Gray copies of the tick counter
+# and the held-event count cross, each into a two-flop synchroniser or
+# qualified by one, and the resets of each side go through the other side's
+# synchroniser. One core period bounds the skew between the bits of a Gray
+# count.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks evt_clk] -to [get_clocks core_clk]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks evt_clk]
 set_false_path -hold -from [get_clocks evt_clk] -to [get_clocks core_clk]
