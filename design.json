@@ -6,6 +6,7 @@
     "rtl/lib/rtr_clock_gate.sv",
     "rtl/lib/rtr_sync.sv",
     "rtl/lib/rtr_gray_sync.sv",
+    "rtl/lib/rtr_test_mux.sv",
     "rtl/lib/rtr_reset_sync.sv",
     "rtl/lib/rtr_sched_ram.sv",
     "rtl/lib/rtr_hist_ram.sv",

@@ -44,7 +44,16 @@ module spi_regs
       armed <= 1'b1;
   end
 
-  assign slave_rst_n = test_mode ? rst_n : (~spi_csn & armed);
+  logic slave_rst_n_func;
+
+  assign slave_rst_n_func = ~spi_csn & armed;
+
+  rtr_test_mux u_slave_reset_mux (
+    .func_in  (slave_rst_n_func),
+    .test_in  (rst_n),
+    .test_mode(test_mode),
+    .out      (slave_rst_n)
+  );
 
   // Slave and register file
   logic        request_toggle;

@@ -21,6 +21,11 @@ module rtr_reset_sync (
     end
   end
 
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  rtr_test_mux u_bypass (
+    .func_in  (stage2),
+    .test_in  (rst_n_in),
+    .test_mode(test_mode),
+    .out      (rst_n_out)
+  );
 
 endmodule
