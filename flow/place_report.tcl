@@ -43,7 +43,8 @@ puts $out "  core [format %.0f $core_area] um2, cells $cells, cell area [format 
 puts $out "  utilisation [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]%"
 
 # Routing estimate
-# Overflow is the sum of usage over capacity on the congested gcell edges.
+# Overflow is the sum of the router's congestion figures over the gcell edges
+# that it reports.
 # The router writes its congestion report only where there is congestion.
 set congestion [file rootname $::env(REPORT_OUT)]_congestion.rpt
 file delete $congestion
@@ -53,9 +54,9 @@ set overflow 0
 if { [file exists $congestion] } {
   set in [open $congestion r]
   while { [gets $in line] >= 0 } {
-    if { [regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage] } {
+    if { [regexp {congestion:(\d+)} $line -> congestion] } {
       incr edges
-      incr overflow [expr {$usage - $capacity}]
+      incr overflow $congestion
     }
   }
   close $in
