@@ -6,6 +6,7 @@ package rtr_model_pkg;
   localparam u64 MASK_48 = 64'h0000_FFFF_FFFF_FFFF;
   localparam u64 MASK_60 = 64'h0FFF_FFFF_FFFF_FFFF;
   localparam u64 MASK_32 = 64'h0000_0000_FFFF_FFFF;
+  localparam u64 MASK_33 = 64'h0000_0001_FFFF_FFFF;
 
   // Register addresses
   localparam int ADDR_CHIP_ID = 'h00;
@@ -77,6 +78,7 @@ package rtr_model_pkg;
   localparam int SEARCH_EPOCHS = 1024;
   localparam int SEARCH_GROUPS = SEARCH_EPOCHS / 4;
   localparam int HIT_QUEUE_DEPTH = 32;
+  localparam int WRITE_BUFFER_DEPTH = 4;
   localparam int MAX_SEARCH_LAG = 3072;
   localparam int MIN_HIST_MARKERS = 8;
   localparam int HIST_BINS = 1024;
@@ -140,7 +142,7 @@ package rtr_model_pkg;
     return (difference >= 1) && (difference <= 32767);
   endfunction
 
-  // Loop corrections and closed-loop bounds
+  // Loop terms, subtracted from the phase and the rate
   function automatic longint loop_phase_step(int error, int kp_shift);
     longint scaled;
     scaled = longint'(error) <<< 20;
@@ -153,14 +155,22 @@ package rtr_model_pkg;
     return scaled >>> ki_shift;
   endfunction
 
+  // One error applied to the NCO. A positive (late) error retards it.
+  function automatic void loop_correct(inout u64 phase, inout u64 rate, input int error, input int kp_shift,
+                                       input int ki_shift);
+    phase = (phase - u64'(loop_phase_step(error, kp_shift))) & MASK_48;
+    rate = (rate - u64'(loop_rate_step(error, ki_shift))) & MASK_48;
+  endfunction
+
   // Largest phase excursion, in Q16.32 symbols, from errors of at most
-  // max_error over the given ticks
+  // max_error over the given ticks. A negative error's term rounds away from
+  // zero, so each term can be one more than the positive one.
   function automatic u64 loop_phase_bound(int errors, int max_error, int kp_shift, int ki_shift, u64 ticks);
     u64 phase_step;
     u64 rate_step;
-    phase_step = (u64'(max_error) << 20) >> kp_shift;
-    rate_step = (u64'(max_error) << 20) >> ki_shift;
-    return u64'(errors) * phase_step + u64'(errors) * rate_step * ticks + u64'(errors);
+    phase_step = ((u64'(max_error) << 20) >> kp_shift) + 1;
+    rate_step = ((u64'(max_error) << 20) >> ki_shift) + 1;
+    return u64'(errors) * phase_step + u64'(errors) * rate_step * ticks;
   endfunction
 
   function automatic u64 loop_rate_bound(int errors, int max_error, int ki_shift);
@@ -169,7 +179,9 @@ package rtr_model_pkg;
 
   // A phase excursion as a bound on an epoch in fine steps
   function automatic u64 loop_epoch_bound(u64 phase_bound, u64 symbol_period);
-    return ((phase_bound * symbol_period) >> 32) + 1;
+    logic [127:0] product;
+    product = 128'(phase_bound) * 128'(symbol_period);
+    return u64'(product >> 32) + 1;
   endfunction
 
   // Strobe issue: one strobe per count, only past the highest issued
@@ -231,7 +243,9 @@ package rtr_model_pkg;
       data_slot = 0;
       if (tick < load_tick)
         return 0;
-      position = phase_at(tick) + ((rate * fine) >> 12);
+
+      // The fine-time product takes rate bits 32:0 only
+      position = phase_at(tick) + (((rate & MASK_33) * fine) >> 12);
       count = position >> 32;
       scaled = (position & MASK_32) * u64'(slots);
       slot = int'(scaled >> 32);
@@ -246,26 +260,28 @@ package rtr_model_pkg;
       u64 steps;
       u64 boundary_tick;
       u64 distance;
-      u64 fine;
+      logic [127:0] fine;
       target = (count << 32) - phase_init;
       steps = (target + rate - 1) / rate;
       boundary_tick = load_tick + steps - 1;
       distance = (count << 32) - phase_at(boundary_tick);
-      fine = (distance * symbol_period) >> 32;
+
+      // A distance of a whole symbol times a period near 2^32 needs 65 bits
+      fine = (128'(distance) * 128'(symbol_period)) >> 32;
       if (fine > 4096)
         fine = 4096;
-      return (boundary_tick * 4096 + fine) & MASK_60;
+      return (boundary_tick * 4096 + u64'(fine)) & MASK_60;
     endfunction
 
     // Epoch of the middle of a slot, for building test traffic
     function u64 slot_centre_epoch(u64 count, int slot);
       u64 symbol_fraction;
       u64 phase;
-      u64 fine_steps;
+      logic [127:0] fine_steps;
       symbol_fraction = ((u64'(2 * slot + 1)) << 31) / u64'(slots);
       phase = (count << 32) + symbol_fraction - phase_init;
-      fine_steps = (phase * 4096 + rate - 1) / rate;
-      return (load_tick * 4096 + fine_steps) & MASK_60;
+      fine_steps = (128'(phase) * 4096 + 128'(rate) - 1) / 128'(rate);
+      return (load_tick * 4096 + u64'(fine_steps)) & MASK_60;
     endfunction
   endclass
 
@@ -544,6 +560,53 @@ package rtr_model_pkg;
     end
     return cycles;
   endfunction
+
+  // Limits of a search that lost stolen cycles. Each stolen read adds at most
+  // one cycle, and one that falls among the hits ahead of a stall takes that
+  // stall's place.
+  function automatic void search_bounds(search_t found, int stolen, output int shortest, output int longest,
+                                        output int fewest_stalls);
+    shortest = found.cycles;
+    longest = found.cycles + stolen;
+    fewest_stalls = (found.stalls > stolen) ? found.stalls - stolen : 0;
+  endfunction
+
+  // Schedule write buffer, one call per cycle. A drained place takes a new
+  // marker only from the second cycle after its write.
+  class rtr_write_buffer_model;
+    int waiting;
+    int allocated;
+    bit released;
+    int overflows;
+    int stolen;
+
+    function new();
+      flush();
+      overflows = 0;
+      stolen = 0;
+    endfunction
+
+    function void flush();
+      waiting = 0;
+      allocated = 0;
+      released = 0;
+    endfunction
+
+    // One cycle, with its marker write and whether a search read wants it
+    function void step(bit marker, bit read, output bit overflow, output bit read_stolen);
+      bit fill;
+      bit drain;
+      overflow = marker && allocated == WRITE_BUFFER_DEPTH;
+      read_stolen = overflow && read;
+      fill = marker && !overflow;
+      drain = waiting > 0 && !read && !overflow;
+      waiting += int'(fill) - int'(drain);
+      allocated += int'(fill) - int'(released);
+      released = drain;
+      overflows += int'(overflow);
+      stolen += int'(read_stolen);
+    endfunction
+  endclass
 
   class rtr_range_model;
     u64 schedule[$];

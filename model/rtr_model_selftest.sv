@@ -35,6 +35,17 @@ module rtr_model_selftest;
     bit readout;
     int phase_counts[5] = '{5, 6, 5, 6, 7};
     u64 transmit_ticks[5] = '{1000, 1300, 1600, 1900, 2200};
+    rtr_write_buffer_model buffer;
+    bit overflow;
+    bit stolen;
+    bit marker_steps[9] = '{1, 1, 1, 1, 1, 1, 0, 1, 1};
+    bit read_steps[9] = '{1, 1, 1, 1, 1, 0, 0, 0, 0};
+    int overflow_steps[$];
+    int shortest;
+    int longest;
+    int fewest_stalls;
+    u64 phase;
+    u64 rate;
 
     // Event words and stamp extension
     check("kind of 0x8123", event_kind(16'hC123), EVENT_ERROR);
@@ -50,6 +61,22 @@ module rtr_model_selftest;
     check("demap error", error, 0);
     check("demap data slot", data_slot, 1);
     check("boundary B(1), whole tick", nco.boundary_epoch(1), 102 * 4096);
+    check("photon before T0", nco.demap(make_epoch(99, 4000), count, slot, error, data_slot), 0);
+    check("photon at T0", nco.demap(make_epoch(100, 0), count, slot, error, data_slot), 1);
+
+    // The count loaded with NCO_PHASE is issued no strobe
+    nco = new(64'h5_4000_0000, 64'h8000_0000, 8192, 100, 4);
+    check("first strobe after a load", nco.first_strobe(), 6);
+
+    // A whole-symbol distance with a period near 2^32 overflows 64 bits
+    nco = new(0, 64'h1_0000_0000, 64'hFFFF_0000, 100, 4);
+    check("boundary B(1), long period", nco.boundary_epoch(1), 100 * 4096 + 4096);
+
+    // Above one symbol per tick the fine-time product drops rate bits 47:33
+    nco = new(0, 64'h2_8000_0000, 1638, 100, 4);
+    void'(nco.demap(make_epoch(100, 2048), count, slot, error, data_slot));
+    check("fast rate, count", count, 0);
+    check("fast rate, slot", slot, 5);
 
     // Boundary inside a tick: phase 0.25, rate 0.375, period 10923, T0 = 1000
     nco = new(64'h4000_0000, 64'h6000_0000, 10923, 1000, 4);
@@ -66,6 +93,23 @@ module rtr_model_selftest;
     strobes = new('hFFFF);
     strobes.tick(0, issued);
     check("strobe across the wrap", issued[0], 0);
+
+    // Loop sign: a late photon retards the NCO, an early one advances it
+    phase = 64'h1_0000_0000;
+    rate = 64'h4000_0000;
+    loop_correct(phase, rate, 64, 8, 16);
+    check("late photon, phase", phase, 64'h1_0000_0000 - 262144);
+    check("late photon, rate", rate, 64'h4000_0000 - 1024);
+    loop_correct(phase, rate, -1, 31, 31);
+    check("early photon, phase", phase, 64'h1_0000_0000 - 262143);
+    check("early photon, rate", rate, 64'h4000_0000 - 1023);
+
+    // A negative error's terms round away from zero, and the bound covers it
+    phase = 0;
+    rate = 64'h4000_0000;
+    loop_correct(phase, rate, -2047, 24, 28);
+    check("phase excursion", phase + (rate - 64'h4000_0000) * 100, 928);
+    check("phase bound", loop_phase_bound(1, 2047, 24, 28, 100), 928);
 
     // Received marker epoch: rate 2^30, G = 4, marker ends at lane symbol 40 in offset 5
     nco = new(0, 64'h4000_0000, 16384, 1000, 4);
@@ -145,6 +189,38 @@ module rtr_model_selftest;
       group_hits[group] = 4;
     check("window of 1024, cycles", walk_cycles(group_hits, stalls), 993);
     check("window of 1024, stalls", stalls, 737);
+
+    // A stolen read among the hits ahead of the stall takes its place
+    search_bounds(found, 1, shortest, longest, fewest_stalls);
+    check("stolen cycle, shortest", shortest, 257);
+    check("stolen cycle, longest", longest, 258);
+    check("stolen cycle, fewest stalls", fewest_stalls, 0);
+
+    // A marker written after a search starts is seen by the next one
+    matcher = new(0, 12, 0, 8);
+    for (int i = 0; i < 3; i++)
+      matcher.add_marker(make_epoch(100 + i, 0));
+    found = matcher.search(make_epoch(110, 0));
+    check("hits before the write", found.hits.size(), 3);
+    matcher.add_marker(make_epoch(103, 0));
+    found = matcher.search(make_epoch(110, 0));
+    check("hits after the write", found.hits.size(), 4);
+    check("newest entry", found.hits[3].index, 3);
+
+    // Write buffer: four wait, a fifth in a read cycle steals it, a fifth in
+    // an idle cycle is counted too, and a drained place is reused a cycle late
+    buffer = new;
+    foreach (marker_steps[i]) begin
+      buffer.step(marker_steps[i], read_steps[i], overflow, stolen);
+      if (overflow)
+        overflow_steps.push_back(i);
+    end
+    check("buffer overflows", buffer.overflows, 3);
+    check("buffer stolen reads", buffer.stolen, 1);
+    check("overflow in a read cycle", overflow_steps[0], 4);
+    check("overflow in an idle cycle", overflow_steps[1], 5);
+    check("overflow right after a drain", overflow_steps[2], 7);
+    check("buffer waiting", buffer.waiting, 3);
 
     // Start remainder from the write count and lag
     matcher = new(0, 12, 5, 8);
