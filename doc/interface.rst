@@ -114,9 +114,22 @@ core while ``timeline_valid`` is clear or ``intake_enable`` is 0 are
 discarded and counted in ``EVENTS_DISCARDED``. Every other event is
 accepted. Once ``timeline_valid`` reads 1, every event offered with
 ``intake_enable`` set is accepted.
-The count of events offered after the event domain leaves reset equals
+
+Acceptance follows the tick that took the event, not the cycle in which it
+reaches the core. An event is accepted if it was taken at most one tick
+before the tick at which ``timeline_valid`` is set, counted by the core's
+copy. The copy can sit one tick off the event counter, so an event taken
+up to two ticks before ``timeline_valid`` is set may be accepted.
+
+From the release of ``rst_n`` until either domain is reset again, the
+count of events offered once the event domain is out of reset equals
 ``EVENTS_HELD + EVENTS_DISCARDED + PHOTONS + TX_MARKERS + TDC_ERRORS``
-(modulo 2\ :sup:`16`, with no reset of the core in between).
+(modulo 2\ :sup:`16`). A later reset breaks the balance, because words
+still crossing into the core when it asserts are lost without being
+counted, and an event-domain reset clears ``EVENTS_HELD`` but not the
+core's counters. ``EVENTS_HELD`` also counts events refused by a full
+crossing FIFO, which can only happen when ``evt_clk`` runs faster than
+``core_clk``.
 
 The intake takes one event every cycle without loss for any length of
 traffic.
@@ -155,7 +168,10 @@ Demapping a photon
 ~~~~~~~~~~~~~~~~~~
 
 A photon at epoch ``{T, f}`` with ``T >= T0`` is demapped. Photons before
-``T0``, or while the NCO is stopped, are not. The demapper forms
+``T0``, or while the NCO is stopped, are not. This holds for a load in
+mid-stream too, because a load or a flush drops every photon and every
+strobe not yet issued that is still inside the demapper. The demapper
+forms
 
 | ``p = (phase(T) + ((NCO_RATE * f) >> 12)) mod 2^48``
 | ``n = p[47:32]`` (symbol count)
@@ -204,8 +220,22 @@ epoch
 | ``d = (n * 2^32 - phase(Tb)) mod 2^48``
 | ``B(n) = Tb * 4096 + min(4096, (d * SYMBOL_PERIOD) >> 32)``
 
-The strobe reaches the lanes after every photon of ticks up to ``Tb``, so
-every photon of the symbol it ends has been filed.
+Every photon reaches the demapper within eight ticks of the tick that
+took it (the intake needs four to seven), and the strobe for a boundary in
+tick ``Tb`` leaves only after the photons of every tick up to ``Tb`` have
+passed, so every photon of the symbol it ends has been filed.
+
+Settings out of range
+~~~~~~~~~~~~~~~~~~~~~
+
+The rules above need ``NCO_RATE`` of at most 2\ :sup:`32` and
+``SYMBOL_PERIOD`` of at least 2048. A faster rate is not supported. The
+demapper then ignores rate bits 47:33, and when one tick holds two
+boundaries the second strobe follows the first a cycle later with the
+epoch ``{Tb + 2, 0}``, so the strobes fall behind the phase. A distance
+``d`` of 2\ :sup:`33` or more, which needs such a rate, is taken as 4096
+fine steps. That agrees with ``B(n)`` only while ``SYMBOL_PERIOD`` is at
+least 2048.
 
 Correlator bank
 ---------------
@@ -289,14 +319,18 @@ Schedule
 Transmit-marker epochs are numbered in arrival order from 0 after each
 flush. Index ``i`` is held in bank ``i mod 4`` at row ``(i / 4) mod 1024``,
 and the schedule holds the last 4,096. The write count ``W`` is the number
-of markers accepted since the flush. A marker write that meets a search
-waits in a four-entry write buffer that drains between searches. A search
-never yields to a write. Only a fifth waiting write steals one search cycle
-to write the oldest entry, and that is counted in ``SCHED_OVERFLOWS``.
-This cannot happen when transmit markers are at least 260 cycles apart,
-which is the minimum spacing the receiver supports. A search that reaches
-an entry still in the buffer reads it from there, so the outcome is the
-same as if the write had gone first.
+of markers accepted since the flush. A search never yields to a write. A
+marker that arrives during a search waits in a four-entry write buffer,
+which is written to the banks in cycles without a search read, that is
+between searches and while a walk waits after a stall. A place in the
+buffer takes a new marker from the second cycle after its entry has gone
+to the bank. A marker that finds no free place is written straight to its
+bank and counted in ``SCHED_OVERFLOWS``, whether or not a search read
+falls in that cycle. If one does, that read is held off for one cycle (a
+stolen cycle). Overflows cannot happen when transmit markers are at least
+260 cycles apart, which is the minimum spacing the receiver supports. A
+search that reaches an entry still in the buffer reads it from there, so
+the outcome is the same as if the write had gone first.
 
 Range matcher
 -------------
@@ -305,7 +339,11 @@ Search
 ~~~~~~
 
 Each received marker ``R`` starts a search when ``range_enable`` is set and
-the histogram is cleared. With ``W`` taken when the search starts and
+the histogram is cleared. The walk of the search starts as soon as the
+marker arrives at an idle matcher, or, for a marker that waited, as the
+running search issues its last read. ``W`` is taken, and the waiting
+place freed, when the walk starts, so a marker written after that is
+skipped and seen by the next search. With
 ``L = min(search_lag, 3072)``, the search walks the 1,024 indices from
 
 ``start = max(0, W - 1024 - L)``
@@ -329,16 +367,28 @@ Hit queue and search length
 
 The schedule is in time order, so the hits of one search form a single run
 of consecutive indices. They wait in a 32-entry queue, from which the
-histogram takes one per cycle, and a search starts only when the queue is
-empty. In each walk cycle the histogram first takes
+histogram takes one per cycle. The first group of four of a search enters
+the queue only when the queue is empty, so it waits there for the hits of
+the search before. In each walk cycle the histogram first takes
 one queued hit, then the hits of the group just compared enter the queue if
 they fit. If they do not, the walk stalls that cycle and the group tries
 again next cycle. A run of up to 42 in-window epochs (4 × 10 + 2 hits in 11
 cycles leave ``42 - 10 = 32`` entries) therefore walks in exactly 256
-cycles. Stall cycles are added to ``SEARCH_STALLS``, and
-``LAST_SEARCH_CYCLES`` holds the cycles from the first read of the last
-search to its last group entering the queue, which is 256 plus its stalls
-and stolen cycles.
+cycles. Stall cycles are added to ``SEARCH_STALLS``.
+
+``LAST_SEARCH_CYCLES`` holds the length of the last search, counted from
+the cycle its first group enters the queue to the cycle its last group
+does, both included. Without stolen cycles that is 256 plus its stalls.
+It saturates at 65,535 and is overwritten by every search, so the longest
+search of a run is found by reading it after each search.
+
+A stolen cycle adds at most one cycle to the search. It adds nothing when
+it falls while the walk is held up anyway, after a stall or while the
+first group waits for the queue. One that falls among the hits ahead of a
+stall takes that stall's place, so the search is no longer but has one
+stall fewer. A search that would take ``256 + t`` cycles with ``t`` stalls
+and loses ``k`` cycles to writes therefore takes ``256 + t`` to
+``256 + t + k`` cycles with ``t - k`` to ``t`` stalls.
 
 One received marker may wait while a search runs. A further one is dropped
 and counted in ``MARKERS_DROPPED``, as is every marker that arrives while
@@ -361,7 +411,8 @@ and cleared while the other accumulates. The readout gives:
 * the range ``window_start + (bin << b) + (mean << (b - 12))`` in fine
   steps, modulo 2\ :sup:`60`.
 
-A readout takes less than 1,100 cycles and sends one range packet. The
+Each readout sends one range packet, which starts less than 1,100 cycles
+after the hit queue has emptied behind the half's last search. The
 minimum of eight searches per half keeps a readout shorter than the next
 accumulation.
 
@@ -409,8 +460,11 @@ Word   Range packet           Marker packet
 type can wait while another is sent. When a range and a marker packet
 become ready in the same cycle, the range packet goes first. A packet whose
 type already has one waiting is dropped and counted in ``PACKETS_DROPPED``.
-With ``result_enable`` clear no packet is formed, and a packet already
-started completes.
+With ``result_enable`` clear no new packet is formed, but packets already
+formed still go out, whether waiting or being sent. A marker packet is
+formed when the marker is detected and is complete when its offset
+follows. If a flush cancels that offset, the packet is never sent and is
+not counted in ``PACKETS_DROPPED``.
 
 SPI
 ---
@@ -418,7 +472,9 @@ SPI
 The slave uses mode 0: ``spi_mosi`` is sampled on the rising edge of
 ``spi_sclk`` and ``spi_miso`` changes on the falling edge, MSB first. A
 frame starts when ``spi_csn`` falls. ``spi_csn`` must stay high for at
-least 100 ns between frames.
+least 100 ns between frames, and the first frame must start at least
+100 ns after ``rst_n`` rises, because the slave is held in reset until the
+core has seen ``spi_csn`` high (about 60 ns after the release).
 
 =======  =====  =====================================================
 Frame    Bits   Content
@@ -431,9 +487,11 @@ A write is sent to the core when its 24th bit is sampled. In a read, the request
 leaves after the address byte and ``spi_miso`` is low through the first
 seven turnaround bits. The eighth carries the ready flag, which is 1 when
 the data that follows is valid, and then the 16 data bits follow. A frame
-that ends early is ignored, and bits after the 24th of a write or the 32nd
-of a read are ignored. A read right after a write to the same register, in
-the next frame, returns the new value.
+that ends early is ignored, except that a read cut after its address byte
+has already been carried out, so a cut read of the low word of a wide
+status value still takes the snapshot. Bits after the 24th of a write or
+the 32nd of a read are ignored. A read right after a write to the same
+register, in the next frame, returns the new value.
 
 Reading the low word of a wide status value copies the whole value into
 one snapshot, and the other words of that value return the snapshot. Read
@@ -539,9 +597,9 @@ the logic behind it is in reset.
 Reset                    Effect
 =======================  ===================================================
 ``rst_n`` low            Everything is reset asynchronously. After release
-                         the SPI slave stays in reset until ``spi_csn`` has
-                         been high, so a frame cut by the reset is ignored.
-                         The timeline then restarts.
+                         the SPI slave stays in reset until the core has
+                         seen ``spi_csn`` high, so a frame cut by the reset
+                         is ignored. The timeline then restarts.
 core soft reset          The core datapath (everything but the register
                          file, the SPI slave and the event domain) is held
                          in reset for 16 cycles, and the status is reset.
@@ -569,8 +627,10 @@ Requests that meet
 =========================================  ==================================
 Case                                       Outcome
 =========================================  ==================================
-marker write during a search               buffered, written after the
-                                           search, seen by the search
+marker write during a search               buffered, skipped by that
+                                           search, seen by the next
+marker write with four waiting             written at once and counted,
+                                           holds off that cycle's read
 received marker during a search            waits, one deep, a further one is
                                            dropped and counted
 hits to the same bin close together        all counted, order free
@@ -617,7 +677,8 @@ search_run42           a 42-epoch in-window run searched in 256 cycles
 search_window_all      all 1,024 epochs in the window, exact histogram and
                        stall count
 search_remainders      starts at each remainder modulo 4, 256 cycles each
-marker_buffer          window reaching the newest, still buffered entry
+marker_buffer          a search reaching entries that the search before
+                       left in the write buffer
 low_rate_dark          low photon rate with long dark stretches, exact
                        received marker epochs
 demap_fast             one symbol per tick, exact slots and symbols
@@ -650,15 +711,22 @@ Model item                        Predicts
                                   search cycles and stalls, histogram,
                                   readout
 ``walk_cycles``                   search cycles from the hits per group
+``search_bounds``                 search cycles and stalls with stolen
+                                  cycles
+``rtr_write_buffer_model``        overflows and stolen cycles from the
+                                  marker writes and search reads of each
+                                  cycle
 ``rtr_offset_model``              ``O(k)``, ``OFFSET_SUM``, ``DRIFT_SUM``
 ``range_packet``,                 result packet words
 ``marker_packet``
+``loop_correct``                  the phase and rate after one error
 ``loop_phase_bound`` and others   bounds with the loop on
 ================================  ===========================================
 
-The workload run prints the longest search as ``FIGURE search_cycles N``,
-which must be 256, and the events accepted and cycles elapsed in a phase
-with an event offered every cycle as ``FIGURE intake_events N`` and
-``FIGURE intake_cycles N``, which must be equal. The scan simulation loads
-every chain, captures one group and unloads, and checks the result against
-a model of one capture.
+The workload run reads ``LAST_SEARCH_CYCLES`` all through its traffic
+phase, checks each value against the model and prints the largest as
+``FIGURE search_cycles N``, which must be 256. It also prints the events
+accepted and cycles elapsed in a phase with an event offered every cycle
+as ``FIGURE intake_events N`` and ``FIGURE intake_cycles N``, which must
+be equal. The scan simulation loads every chain, captures one group and
+unloads, and checks the result against a model of one capture.
