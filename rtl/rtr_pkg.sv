@@ -15,7 +15,7 @@ package rtr_pkg;
   localparam int SLOT_W = 6;
 
   // Correlator, lane count set from the first synthesis
-  localparam int NUM_LANES = 16;
+  localparam int NUM_LANES = 8;
   localparam int MARKER_SYMBOLS = 32;
   localparam int MATCH_W = 6;
   localparam int MAX_ALIGNMENTS = 64;
