@@ -1,10 +1,5 @@
 #!/bin/bash
-# Equivalence of a flow netlist with the RTL, by eqcheck against a gatesyn reference
-#
-#   tools/equivalence.sh NETLIST
-#
-# eqcheck refuses paths through symbolic links and inputs in its own folder, so
-# the job runs in the real build folder with its inputs one folder below.
+# Equivalence of a flow netlist with the RTL
 set -euo pipefail
 
 netlist=$(realpath "$1")
@@ -57,9 +52,7 @@ gatesyn ref --top $top --lib "$cells" --lib "$pads" --lib "${srams[0]}" --lib "$
   echo '}'
 } > "$work/pads.lib"
 
-# Unknowns of the RTL
-# Where the reference holds an x (an undriven bit, say), the netlist may give
-# any value. Such places are printed before the check.
+# Unknowns of the RTL, printed before the check
 golden_x=free
 if grep -E '^(x|undriven|full_case|parallel_case) ' "$work/ref/findings.txt"; then
   golden_x=dont_care
@@ -88,5 +81,7 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 EOF
 
+# eqcheck refuses paths through symbolic links and inputs in its own folder,
+# so it runs in the real build folder with its inputs one folder below.
 cd "$work"
 eqcheck --config job.yaml

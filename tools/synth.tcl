@@ -1,4 +1,4 @@
-# Synthesis of owyhee_rtr with gatesyn, run as: gatesyn tools/synth.tcl
+# Synthesis of owyhee_rtr
 
 set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)
@@ -16,13 +16,11 @@ read_lef -tech $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
 # Cells left to the layout
-# Pads serve only where the RTL places them, or ABC-style mapping takes input
-# pads for buffers. Scan flops come from the flow's swap after the floorplan.
 set_dont_use {sg13g2_IOPad* sg13g2_sdf* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2}
 
 # Registers as written
-# The keep policy leaves every register of the RTL under its own name, so that
-# the sign-off rtl check and the equivalence check can pair them.
+# The keep policy leaves every RTL register under its own name, so that the
+# sign-off rtl check and the equivalence check can pair them.
 set_design_rules -same_polarity -keep_macros
 set_register_policy keep
 set_keep_registers
