@@ -17,8 +17,6 @@ read_def $::env(CHECK_DEF)
 set failures {}
 
 # Constraints that match nothing
-# Every object query of the SDC is watched while it is read. A query that
-# comes back empty without -quiet names something that is not there.
 set ::empty_queries {}
 proc note_empty_query { command code result operation } {
   if { $code == 0 && [llength $result] == 0 && [lsearch -exact $command -quiet] < 0 } {
@@ -100,9 +98,7 @@ foreach first $macros {
 }
 
 # Supplies
-# Every supply pin must sit on a supply net, and each core net's grid must
-# reach its macro and pad pins. Cells are only globally placed here, so the
-# grid check leaves them out.
+# Cells are only globally placed here, so the grid check leaves them out.
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if { [[$iterm getMTerm] getSigType] in {POWER GROUND} } {

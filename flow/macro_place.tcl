@@ -25,7 +25,7 @@ proc macros_of { block master_name } {
   return [lsort -integer -index 0 [lsort -index 1 $found]]
 }
 
-# Snap to the site grid so that rows end cleanly at the macro edges
+# Site grid snap
 proc snap { value origin step } {
   return [expr {$origin + round(($value - $origin) / $step) * $step}]
 }
@@ -38,7 +38,7 @@ proc place_at { inst x y orientation } {
   $inst setPlacementStatus FIRM
 }
 
-# Keep-out around a macro, narrow on its pin edge
+# Keep-out, narrow on the pin edge
 proc keep_out { inst pin_edge pin_halo side_halo } {
   set box [$inst getBBox]
   set x1 [expr {[ord::dbu_to_microns [$box xMin]] - $side_halo}]
@@ -49,8 +49,8 @@ proc keep_out { inst pin_edge pin_halo side_halo } {
 }
 
 # Schedule banks
-# Banks 0 and 1 are mirrored (MX), so their pins on the bottom edge face up
-# into the compare channel, where the pins of banks 2 and 3 face down.
+# Banks 0 and 1 are mirrored (MX) so that their pins face up into the compare
+# channel, where the pins of banks 2 and 3 face down.
 set banks [macros_of $block RM_IHPSG13_1P_1024x64_c2_bm_bist]
 if { [llength $banks] != 4 } {
   error "expected 4 schedule banks, found [llength $banks]"
@@ -89,8 +89,7 @@ place_at [lindex $histograms 1 2] [expr {$center_x + $bank_gap / 2}] $histogram_
 keep_out [lindex $histograms 1 2] bottom $pin_halo $side_halo
 
 # Gaps between neighbouring macros
-# Soft blockages keep global placement out of the gaps that no pin faces,
-# while buffers can still land there.
+# Soft blockages keep global placement out of the gaps that no pin faces.
 set gap_x1 [expr {$center_x - $bank_gap / 2 + $side_halo}]
 set gap_x2 [expr {$center_x + $bank_gap / 2 - $side_halo}]
 foreach entry [concat [lrange $banks 0 0] [lrange $banks 2 2] [lrange $histograms 0 0]] {

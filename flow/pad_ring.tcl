@@ -7,7 +7,8 @@ set sealring_offset 70
 set ring_offset [expr {$bondpad_size + $sealring_offset}]
 
 # Pad ring supplies
-# The rules come first, so that the abutting ring pins join these nets.
+# These rules must come before the pads, or the ring pins that abut each other
+# join nets of their own.
 add_global_connection -net VDD -pin_pattern {^vdd$} -power
 add_global_connection -net VSS -pin_pattern {^vss$} -ground
 add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
@@ -19,8 +20,7 @@ make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite \
   -corner_site IOLibCSite -offset $ring_offset
 
 # Pad order per side
-# North and south run west to east, east and west run south to north. The
-# supply pairs sit between signal pads, so that no two supply pads abut.
+# North and south run west to east, east and west south to north.
 set south {
   u_pad_core_clk u_pad_vdd_south0 u_pad_vss_south0 u_pad_evt_clk u_pad_evt_valid
   u_pad_evt_data_0 u_pad_evt_data_1 u_pad_evt_data_2 u_pad_vdd_south1 u_pad_vss_south1
@@ -45,7 +45,7 @@ set east {
   u_pad_res_data_14 u_pad_res_data_15 u_pad_iovdd_east1 u_pad_iovss_east1
 }
 
-# Even spacing between the corner cells
+# Even spacing between corners
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_side [ord::dbu_to_microns [expr {[$die xMax] - [$die xMin]}]]

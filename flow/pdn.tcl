@@ -11,8 +11,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# The ring joins the core supply bus of the pad ring, which runs through every
-# pad and is fed by the six VDD and six VSS pads.
+# The ring joins the pad ring's core supply bus, which the VDD and VSS pads feed.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
   -core_offsets 6.0 -connect_to_pads
@@ -25,8 +24,8 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAM grids
-# The macros bring VDD!, VDDARRAY! and VSS! up on Metal4 columns, so Metal5
-# straps cross them and meet the TopMetal1 stripes above.
+# The SRAMs' supply pins are Metal4 columns, which the core grid never meets,
+# so Metal5 straps cross them and reach up to the TopMetal1 stripes.
 foreach master {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist} {
   define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master \
     -halo 2.0 -grid_over_boundary

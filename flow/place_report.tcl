@@ -43,8 +43,6 @@ puts $out "  core [format %.0f $core_area] um2, cells $cells, cell area [format 
 puts $out "  utilisation [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]%"
 
 # Routing estimate
-# Overflow is the sum of the router's congestion figures over the gcell edges
-# that it reports.
 # The router writes its congestion report only where there is congestion.
 set congestion [file rootname $::env(REPORT_OUT)]_congestion.rpt
 file delete $congestion

@@ -1,11 +1,5 @@
 # Shift groups and scan chains, after global placement
 
-# Every register belongs to one clock cluster: a clock gate with all the
-# registers behind it, or a tile of ungated registers of one domain. Each
-# cluster goes whole to one of the four shift groups (a tile may be split to
-# even out the counts), and its clock root moves to that group's test clock
-# mux. Each group then gives two chains, stitched by location.
-
 set block [ord::get_db_block]
 set report_file $::env(SCAN_CHAIN_REPORT)
 
@@ -38,8 +32,6 @@ proc move_pin { iterm net } {
 }
 
 # Test clock muxes
-# One mux per domain and group sits in u_core's g_clock_mux[g], named
-# u_core_mux, u_evt_mux and u_spi_mux.
 set mux_nets [dict create]
 set mux_of_net [dict create]
 foreach inst [$block getInsts] {
@@ -60,8 +52,8 @@ foreach domain {core evt spi} {
 }
 
 # Clock clusters
-# Trace each register's clock up to a mux, through clock gates, buffers and
-# inverters. The topmost cell on the way is the cluster's root.
+# A cluster is a clock gate with every register behind it, or one ungated
+# register. Its root is the topmost cell between its registers and the mux.
 set registers {}
 foreach inst [$block getInsts] {
   if { [string match sg13g2_sdf* [[$inst getMaster] getName]] } {
@@ -107,6 +99,7 @@ foreach reg $registers {
 
 # Group targets, equal within one register
 set total [llength $registers]
+set target {}
 set group_count {0 0 0 0}
 for { set group 0 } { $group < 4 } { incr group } {
   lappend target [expr {$total / 4 + ($group < $total % 4 ? 1 : 0)}]
@@ -118,7 +111,7 @@ set core_y [$core yMin]
 set core_w [expr {[$core xMax] - $core_x}]
 set core_h [expr {[$core yMax] - $core_y}]
 
-# Quadrant of the core for a point
+# Core quadrant
 proc quadrant_of { x y core } {
   set column [expr {($x - [$core xMin]) * 2 / [$core dx]}]
   set row [expr {($y - [$core yMin]) * 2 / [$core dy]}]
@@ -126,9 +119,8 @@ proc quadrant_of { x y core } {
 }
 
 # Gated clusters, largest first
-# Each goes to the group, among those with room for it, that holds the fewest
-# registers in the cluster's quadrant so far, so that every group covers the
-# whole core.
+# Each goes to the group with room for it that holds the fewest registers in
+# its quadrant so far, so that every group covers the whole core.
 set gated {}
 dict for {key info} $clusters {
   if { ![string match free:* $key] } {
@@ -174,9 +166,8 @@ foreach entry [lsort -integer -decreasing -index 0 [lsort -index 1 $gated]] {
 }
 
 # Ungated registers by tile
-# An 8 by 8 grid over the core, walked row by row in alternating direction.
-# A tile goes to the open group with the fewest registers in its quadrant,
-# and is split only where that group fills up.
+# Tiles of an 8 by 8 grid go to groups the same way, and a tile is split only
+# where its group fills up, which makes the counts exact.
 set tiles 8
 set open {}
 for { set group 0 } { $group < 4 } { incr group } {
@@ -241,10 +232,9 @@ foreach inst [$block getInsts] {
 }
 
 # Chains
-# Each group splits at its median height into a south and a north chain.
-# A chain runs in columns from west to east, up and down in turn, so that it
-# starts near the scan-in pads in the south-west and ends near the scan-out
-# pads on the east edge.
+# Each group splits at its median height into two chains, which run in
+# columns from the scan-in pads in the south-west to the scan-out pads on the
+# east edge.
 set members [dict create]
 dict for {key group} $assignment {
   foreach reg [dict get $cluster_members $key] {
@@ -274,7 +264,7 @@ for { set group 0 } { $group < 4 } { incr group } {
     set order [lmap m [lsort -integer -index 0 [lsort -integer -index 1 $order]] {lindex $m 2}]
 
     # A chain must not end on a synchroniser's first stage, whose output would
-    # then reach a pin. The last register that is none takes the end instead.
+    # then reach a pin, so the last register that is none swaps places with it.
     set last [expr {[llength $order] - 1}]
     set swap $last
     while { $swap >= 0 && [regexp {(^|\.)stage1(\[\d+\])?(\$\S*)?$} [string map {\\ ""} [[lindex $order $swap] getName]]] } {
@@ -291,9 +281,8 @@ for { set group 0 } { $group < 4 } { incr group } {
 }
 
 # Stitching
-# SCD of each register takes the Q net of the one before it. The first takes
-# its chain's evt_data pad, and the last replaces the tie on u_core's
-# scan_out bit, which the RTL leaves at 0 for the flow.
+# The last register of a chain replaces the tie on u_core's scan_out bit,
+# which the RTL keeps at 0 for the flow.
 set lines {}
 for { set chain 0 } { $chain < 8 } { incr chain } {
   set order [dict get $chains $chain]
@@ -342,7 +331,7 @@ for { set chain 0 } { $chain < 8 } { incr chain } {
   lappend lines "chain $chain group [expr {$chain / 2}] length [llength $order] scan_in u_pad_evt_data_$chain/p2c scan_out u_pad_res_data_$chain/c2p last [[lindex $order end] getName]"
 }
 
-# Ties left without loads by the clock gates
+# Unloaded ties
 foreach name [lsort -unique $loose_ties] {
   set net [$block findNet $name]
   if { $net eq "NULL" } {

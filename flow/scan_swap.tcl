@@ -1,8 +1,7 @@
 # Scan replacement: every flop becomes its scan twin
 
-# This runs right after the floorplan because the stock scan_replace crashes
-# on this kit once the power grid exists. SCD stays open until the chains are
-# stitched after global placement, and SCE goes to scan_en now.
+# This runs before the power grid, after which the stock scan_replace crashes
+# on this kit. SCD stays open until the chains are stitched.
 set twins {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
@@ -43,7 +42,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# Flops that have no twin, and latches, would leave holes in the chains
+# Flops without a twin
 set plain {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

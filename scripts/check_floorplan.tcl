@@ -70,9 +70,6 @@ check { $utilisation >= 49.0 && $utilisation <= 55.0 } \
   "utilisation [format %.1f $utilisation]% (52% target, 49% to 55% at placement)"
 
 # Macros
-# Schedule banks in a 2x2 block at the core centre, the lower pair mirrored so
-# that every pin edge faces the compare channel between the rows. The two
-# histogram macros sit above, side by side, with their pins facing down.
 set banks {}
 set histograms {}
 foreach inst $macros {
@@ -117,9 +114,7 @@ if { [llength $banks] == 4 && [llength $histograms] == 2 } {
   check { [$first yMin] == [$second yMin] } "histogram macros side by side"
 }
 
-# Keep-outs
-# No cell may come within 10 um of a macro's pin edge or 20 um of its other
-# edges, and a hard placement blockage must cover that ring.
+# Keep-outs, 10 um on pin edges and 20 um elsewhere
 set halos {}
 foreach inst $macros {
   set box [$inst getBBox]
@@ -158,8 +153,6 @@ foreach inst [$block getInsts] {
 check { $intruders == 0 } "cells inside macro keep-outs: $intruders"
 
 # Pad sides
-# Sides as the plan gives them, with the core clock on the south edge at the
-# south-west corner and the event port on the south and west edges.
 set die [$block getDieArea]
 set side_pads [dict create north {} east {} south {} west {}]
 foreach inst [$block getInsts] {
@@ -218,8 +211,6 @@ set south [lsort -integer -index 2 [dict get $side_pads south]]
 check { [lindex $south 0 0] eq "u_pad_core_clk" } "core_clk is the first pad from the south-west corner"
 
 # Routing layers
-# Signals use Metal1 to Metal5. The ring and mesh use TopMetal1 and
-# TopMetal2 over Metal1 rails, and Metal5 only over the SRAMs.
 check { [dict exists $settings MAX_ROUTING_LAYER] && [dict get $settings MAX_ROUTING_LAYER] eq "Metal5" } \
   "signal routing ends at Metal5: MAX_ROUTING_LAYER [expr {[dict exists $settings MAX_ROUTING_LAYER] ? [dict get $settings MAX_ROUTING_LAYER] : {unset}}]"
 set signal_layers [dict create]
@@ -274,11 +265,7 @@ check { [dict exists $supply_layers TopMetal1] && [dict exists $supply_layers To
   "grid layers: $layers"
 check { $metal5_outside == 0 } "Metal5 straps outside the SRAMs: $metal5_outside"
 
-# Scan chains
-# The description must match the wiring: chain k starts at evt_data[k]'s pad
-# and ends behind res_data[k]'s pad, each register's SCD takes the previous
-# one's Q, every register of a chain is clocked from its group's test clock
-# mux, and every scan flop is on exactly one chain.
+# Scan chains against the wiring
 set chains [dict create]
 set groups [dict create]
 set in [open $::env(CHECK_CHAINS) r]
@@ -305,7 +292,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# Source of a net through buffers and inverter pairs, with its polarity
+# Net source through buffers and inverters
 proc source_net { net } {
   set inverted 0
   for { set depth 0 } { $depth < 20 } { incr depth } {
@@ -418,7 +405,7 @@ dict for {chain group} $groups {
 check { [dict size $per_group] == 4 && [lsort -unique [lmap {group list} $per_group {llength $list}]] eq "2" } \
   "two chains per group"
 
-# Every scan flop on one chain, and each group spread over the core
+# Coverage and spread
 set scan_flops 0
 set missing 0
 set quadrant_count [dict create]
@@ -438,7 +425,7 @@ foreach inst [$block getInsts] {
 check { $missing == 0 && [dict size $on_chain] == $scan_flops } \
   "scan flops on chains: [dict size $on_chain] of $scan_flops"
 # A group covers the core when it holds 15% to 35% of the registers in each
-# quadrant that has at least 2% of them (25% is an even share).
+# quadrant that has at least 2% of them, where 25% is an even share.
 for { set quadrant 0 } { $quadrant < 4 } { incr quadrant } {
   set counts {}
   for { set group 0 } { $group < 4 } { incr group } {
@@ -454,9 +441,6 @@ for { set quadrant 0 } { $quadrant < 4 } { incr quadrant } {
 }
 
 # Scan enable tree
-# Every SCE pin hangs on scan_en's pad through buffers and inverters only,
-# with an even number of inversions, and no net of the tree drives more than
-# eight pins.
 set scan_en_net [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
 set reached 0
 set inverted_enables 0
