@@ -20,16 +20,16 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_VIEWS)/lib/$(m)_typ_1p2
 export CORNERS = slow fast
 
 # Floorplan
-# Synthesis gives 0.914 mm2 of cells with 10,947 flops (NUM_LANES = 16). The
-# scan twins add 14.5 um2 a flop, 0.159 mm2, and the clock tree with timing and
-# hold repair about 18% more, so the cells end near 1.266 mm2. With the six
-# SRAMs (1.584 mm2) a core at 52% needs 5.48 mm2, a square of 2,341 um: 619
-# rows of 3.78 um by 4,875 sites of 0.48 um. Each side then takes 61.6 um for
+# Synthesis gives 0.814 mm2 of cells with 9,635 flops (NUM_LANES = 8). The
+# scan twins add 14.5 um2 a flop, 0.140 mm2, and the clock tree with timing and
+# hold repair about 18% more, so the cells end near 1.126 mm2. With the six
+# SRAMs (1.584 mm2) a core at 52% needs 5.21 mm2, a square of 2,283 um: 604
+# rows of 3.78 um by 4,757 sites of 0.48 um. Each side then takes 61.6 um for
 # the core ring and its joints to the pads, 180 um of pads, 70 um of bond pads
-# and 70 um to the seal ring, so the die is 3,103.4 um square. The core's
+# and 70 um to the seal ring, so the die is 3,046.7 um square. The core's
 # corner sits on the site and row grid counted from the die's origin.
-export DIE_AREA = 0 0 3103.38 3103.38
-export CORE_AREA = 381.6 381.78 2721.6 2721.6
+export DIE_AREA = 0 0 3046.74 3046.74
+export CORE_AREA = 381.6 381.78 2664.96 2664.9
 export FOOTPRINT_TCL = $(FLOW_SRC)/pad_ring.tcl
 export MAKE_TRACKS = $(FLOW_SRC)/tracks.tcl
 export DONT_BUFFER_PORTS = 1
