@@ -42,8 +42,8 @@ export PDN_TCL = $(FLOW_SRC)/pdn.tcl
 
 # Placement
 # Timing-driven global placement runs with the scan flops already in, since
-# they are swapped at the floorplan. On the full design it took the worst
-# placed slack from -1.50 to -1.17 ns and the failing ends from 49 to 9.
+# they are swapped at the floorplan. On the design at 16 lanes it took the
+# worst placed slack from -1.50 to -1.17 ns and the failing ends from 49 to 9.
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SRC)/scan_stitch.tcl
