@@ -8,6 +8,7 @@
     "rtl/lib/rtr_gray_sync.sv",
     "rtl/lib/rtr_test_mux.sv",
     "rtl/lib/rtr_reset_sync.sv",
+    "rtl/lib/rtr_scan_tie.sv",
     "rtl/lib/rtr_sched_ram.sv",
     "rtl/lib/rtr_hist_ram.sv",
     "rtl/evt_fifo.sv",

@@ -44,7 +44,15 @@ module range_group_fifo #(
   end
 
   assign head_valid = used != '0;
-  assign head_data = entry[read_pointer];
+  // Select by compare so that no pointer value reads outside the array
+  always_comb begin
+    head_data = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (read_pointer == POINTER_W'(e)) begin
+        head_data = entry[e];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -125,7 +125,11 @@ module rtr_core
   // Scan chain ends, stitched by the flow
   logic [7:0] scan_out;
 
-  assign scan_out = 8'd0;
+  rtr_scan_tie #(
+    .WIDTH(8)
+  ) u_scan_tie (
+    .tie(scan_out)
+  );
 
   evt_intake u_evt_intake (
     .evt_clk           (clk_evt[0]),
