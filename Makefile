@@ -1,0 +1,34 @@
+# Owyhee-RTR build and check entry points
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+CONFIG := signoff/owyhee_rtr.toml
+BUILD := build
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: help test ci bench mutants early check-floorplan signoff clean
+
+help:
+	@echo "make test        checks run in CI: lock, design, bench, mutants, flow to placement, equivalence, early sign-off, floorplan check"
+	@echo "make signoff     every level from a clean checkout to GDS, then the whole sign-off run"
+
+# Functional checks from the sources
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+# Constraints and taps on the placed design
+early: place
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+check-floorplan: place
+	$(FLOORPLAN_CHECK)
+
+test ci: mutants ci-flow early check-floorplan
+
+clean:
+	rm -rf $(BUILD)/*
