@@ -14,3 +14,7 @@ RUN_ROUTER = $(ROUTER_EXE) -threads $(FLOW_THREADS) -no_splash -exit
 
 # Equivalence of the last flow netlist with the RTL
 RUN_EQUIVALENCE = RTL_FILES="$(RTL_FILES)" $(TOOLS_DIR)/equivalence.sh
+
+# Scan shift simulation of a netlist, in four states
+RUN_SCAN_SIMULATION = poppy sim +define+FUNCTIONAL +incdir+$(SCAN_WORK) -f $(SCAN_WORK)/files.f \
+	--top scan_tb --timescale 1ns/1ps --threads 4 +seed=$(SCAN_SEED)
