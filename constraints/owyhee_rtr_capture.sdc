@@ -49,10 +49,9 @@ set group0_origin [at_mean_arrival scan_clk0]
 set group0_inputs [get_ports {evt_data[8] evt_data[9] evt_data[10] evt_data[11] evt_data[12] evt_data[13] evt_data[14] evt_data[15] evt_valid spi_csn spi_mosi}]
 set_input_delay {*}$group0_origin -max 16.0 $group0_inputs
 set_input_delay {*}$group0_origin -min 0.0 $group0_inputs
-# spi_miso leaves on the falling edge of the SPI slave's clock, and the tester
-# strobes it against the next falling edge.
-set_output_delay {*}$group0_origin -clock_fall -max 16.0 [get_ports spi_miso]
-set_output_delay {*}$group0_origin -clock_fall -min 0.0 [get_ports spi_miso]
+# In test modes the MISO register takes the rising edge of its group's clock
+set_output_delay {*}$group0_origin -max 16.0 [get_ports spi_miso]
+set_output_delay {*}$group0_origin -min 0.0 [get_ports spi_miso]
 
 set group3_origin [at_mean_arrival scan_clk3]
 set group3_outputs [get_ports {res_data[8] res_data[9] res_data[10] res_data[11] res_data[12] res_data[13] res_data[14] res_data[15] res_valid}]

@@ -68,6 +68,7 @@ module spi_regs
     .slave_rst_n    (slave_rst_n),
     .link_rst_n     (rst_n),
     .scan_en        (scan_en),
+    .test_mode      (test_mode),
     .spi_mosi       (spi_mosi),
     .spi_miso       (spi_miso),
     .request_toggle (request_toggle),

@@ -9,6 +9,7 @@ module spi_slave (
   input  logic        slave_rst_n,
   input  logic        link_rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        spi_mosi,
   output logic        spi_miso,
   output logic        request_toggle,
@@ -131,7 +132,23 @@ module spi_slave (
       miso_next = read_shift[15];
   end
 
-  always_ff @(negedge spi_sclk or negedge slave_rst_n) begin
+  // MISO launch clock
+  // The output changes on the falling edge in use, but in test modes it takes
+  // the rising edge of its group's scan clock like every other register, so
+  // that its chain shifts one place per edge.
+  logic spi_sclk_inverted;
+  logic miso_clk;
+
+  assign spi_sclk_inverted = ~spi_sclk;
+
+  rtr_clock_mux u_miso_clock_mux (
+    .clk_func (spi_sclk_inverted),
+    .clk_test (spi_sclk),
+    .test_mode(test_mode),
+    .clk_out  (miso_clk)
+  );
+
+  always_ff @(posedge miso_clk or negedge slave_rst_n) begin
     if (!slave_rst_n)
       spi_miso <= 1'b0;
     else
