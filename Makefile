@@ -7,6 +7,7 @@ BUILD := build
 
 include tools/tools.mk
 include flow/flow.mk
+include tests/scan/scan.mk
 
 .PHONY: help test ci bench mutants early check-floorplan signoff clean
 
