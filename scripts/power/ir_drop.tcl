@@ -44,7 +44,9 @@ while { [gets $in line] >= 0 } {
   lassign [split $line \t] name watts
   set_pdnsim_inst_power -inst $name -power [expr {$scale * $watts}]
   set total [expr {$total + $scale * $watts}]
-  incr count
+  if { $watts > 0 } {
+    incr count
+  }
 }
 close $in
 
@@ -83,7 +85,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set lines [list [format "static IR drop at %.2f times the %s load of %.3f mW on %d instances" \
+set lines [list [format "static IR drop at %.2f times the %s load of %.3f mW drawn by %d instances" \
   $scale $::env(IR_MODE) [expr {1e3 * $total / $scale}] $count]]
 lappend lines [format "slow corner at %.2f V, fed at the core supply pads, limit %.2f%% per net" $supply $limit]
 set results [list [format "%-4s %-7s %9s %8s  %s" net verdict "drop mV" "drop %" "worst at"]]
