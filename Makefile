@@ -8,6 +8,7 @@ BUILD := build
 include tools/tools.mk
 include flow/flow.mk
 include tests/scan/scan.mk
+include scripts/power/power.mk
 
 .PHONY: help test ci bench mutants early check-floorplan signoff clean
 
