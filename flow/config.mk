@@ -48,3 +48,24 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SRC)/scan_stitch.tcl
 export SCAN_CHAIN_REPORT = $(WORK_HOME)/reports/chains.txt
+
+# Clock tree
+# The test clock muxes move to the core centre and get buffered trunks from
+# the clock pads before the tree is built below them. Liberty's fanout limit
+# of 8 binds the tree's leaves too, and without a bound on skew the tree
+# builder spends skew on timing.
+export PRE_CTS_TCL = $(FLOW_SRC)/cts_trunks.tcl
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3
+export POST_CTS_TCL = $(FLOW_SRC)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# test_mode selects each clock ahead of the port delays' reference pins, which
+# sends the metrics' unconstrained path search into an endless loop.
+export SKIP_REPORT_METRICS = 1
+# Hold into the SRAMs needs a margin, and the repairs see hold about 0.1 ns
+# better with both corners loaded than sign-off does with one.
+export HOLD_SLACK_MARGIN = 0.15
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SRC)/route_layers.tcl
+# Decap cells break the kit's M1.b rule next to some cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
