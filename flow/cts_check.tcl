@@ -32,8 +32,13 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-if { [info exists ::env(CLOCK_SPEF)] } {
-  read_spef $::env(CLOCK_SPEF)
+if { ![string match *.odb $::env(CLOCK_DESIGN)] } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [file rootname $::env(CLOCK_DESIGN)]_clock_$mode.spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
   set parasitics "extracted"
 } else {
   estimate_parasitics -placement

@@ -41,15 +41,16 @@ proc place_on_row { inst x y } {
 }
 
 # Test clock muxes
-# Three rows of four, one row per domain and one column per shift group, on
-# the rows through the centre of the compare channel.
-set mux_pitch 8.0
+# Three rows of four, one row per domain and one column per shift group,
+# about the centre of the compare channel. They stand 20 um apart and two
+# rows apart, so that the roots of the twelve trees find room beside them.
+set mux_pitch 20.0
 set row_height 3.78
 set domains {core evt spi}
 for { set group 0 } { $group < 4 } { incr group } {
-  foreach domain $domains offset {1 0 -1} {
+  foreach domain $domains offset {2 0 -2} {
     set mux [find_instance "u_core.g_clock_mux\\\[$group\\\].u_${domain}_mux.u_mux"]
-    place_on_row $mux [expr {$center_x + ($group - 2) * $mux_pitch}] \
+    place_on_row $mux [expr {$center_x + ($group - 1.5) * $mux_pitch}] \
       [expr {$center_y + $offset * $row_height}]
     dict lappend mux_pins $domain [$mux findITerm A0]
     dict lappend scan_pins $group [$mux findITerm A1]

@@ -1,0 +1,111 @@
+# Clock tree, routing, ECO and GDS, after the placement of flow.mk
+
+MODE_SDC = $(abspath constraints/owyhee_rtr_$(1).sdc)
+ROUTE_ORFS = $(ORFS) FLOW_SHIFT_SDC=$(call MODE_SDC,shift) FLOW_CAPTURE_SDC=$(call MODE_SDC,capture)
+
+CTS_SCRIPTS := $(addprefix flow/,cts_trunks.tcl cts_post.tcl cts_modes.tcl)
+ROUTE_SCRIPTS := flow/route_layers.tcl flow/cts_modes.tcl
+FINAL_DEF := $(FLOW_RESULTS)/6_final.def
+FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+SEAL_RING := $(FLOW_WORK)/objects/sealring.gds
+
+.PHONY: cts route eco gds density clock-check
+
+# The final DEF is timed in OpenROAD with its own extraction, as sign-off
+# does, because the router's extraction also counts the pads' pin metal.
+STA_TOOL = openroad -no_splash -exit
+
+# Timing of a saved stage in every mode at both corners, one session each
+define stage_timing
+	rm -f $(2)
+	for mode in func shift capture; do for corner in slow fast; do \
+	  REPORT_DB=$(1) REPORT_SDC=$(call MODE_SDC,$$mode) REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+	  REPORT_PARASITICS=$(3) REPORT_OUT=$(2) $(4) flow/route_report.tcl > /dev/null || exit 1; \
+	done; done
+	cat $(2)
+endef
+
+# Insertion delay and skew in the functional and shift modes
+define clock_table
+	rm -f $(2)
+	for mode in func shift; do \
+	  CLOCK_DESIGN=$(1) CLOCK_MODE=$$mode CLOCK_SDC=$(call MODE_SDC,$$mode) \
+	  $(3) flow/cts_check.tcl | sed -n '/^Clock tree at/,$$p' >> $(2); \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	done; cat $(2); exit $${status:-0}
+endef
+
+# Clock trees and timing repair in all three modes
+cts: $(FLOW_RESULTS)/4_cts.odb $(FLOW_REPORTS)/cts_timing.txt $(FLOW_REPORTS)/cts_clock_tree.txt
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_SCRIPTS)
+	$(ROUTE_ORFS) do-4_1_cts do-4_cts
+
+$(FLOW_REPORTS)/cts_timing.txt: $(FLOW_RESULTS)/4_cts.odb flow/route_report.tcl
+	$(call stage_timing,$<,$@,placement,$(RUN_ROUTER))
+
+# The table at this stage rests on placement estimates, so a miss is reported
+# here and judged on the extracted layout by clock-check.
+$(FLOW_REPORTS)/cts_clock_tree.txt: $(FLOW_RESULTS)/4_cts.odb flow/cts_check.tcl
+	-$(call clock_table,$<,$@,$(RUN_ROUTER))
+
+# Global route with antenna repair, detailed route, filler cells
+route: $(FLOW_RESULTS)/5_route.odb $(FLOW_REPORTS)/route_timing.txt
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
+	$(ROUTE_ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_REPORTS)/route_timing.txt: $(FLOW_RESULTS)/5_route.odb flow/route_report.tcl
+	$(call stage_timing,$<,$@,global,$(RUN_ROUTER))
+
+# Last repairs on the routed database, written as the fill stage's input.
+# Hold is repaired with the fast corner alone, as sign-off times it.
+eco: $(FLOW_RESULTS)/6_1_fill.odb
+
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	  CORNERS=fast ECO_HOLD_MARGIN=0.05
+
+# Final DEF and netlist, seal ring, merged GDS with metal fill
+gds: $(FINAL_GDS) $(FLOW_REPORTS)/final_timing.txt $(FLOW_REPORTS)/hold_share.txt
+
+$(FINAL_DEF): $(FLOW_RESULTS)/6_1_fill.odb
+	$(ROUTE_ORFS) do-6_report
+
+# The ring spans the die of the final DEF.
+$(SEAL_RING): $(FINAL_DEF)
+	mkdir -p $(dir $@)
+	side=$$(awk '/^DIEAREA/ { print $$7 / 1000 }' $<); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$$side -rd height=$$side -rd output=$@
+
+$(FLOW_RESULTS)/6_1_merged.gds: $(FINAL_DEF) $(SEAL_RING)
+	$(ROUTE_ORFS) do-klayout_tech do-klayout do-gds-merged SEAL_GDS=$(SEAL_RING)
+
+$(FLOW_RESULTS)/6_1_fill.gds: $(FLOW_RESULTS)/6_1_merged.gds flow/gds_fill.drc
+	klayout -zz -r flow/gds_fill.drc -rd input=$< -rd output=$@
+
+$(FINAL_GDS): $(FLOW_RESULTS)/6_1_merged.gds $(FLOW_RESULTS)/6_1_fill.gds flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd input=$< -rd fill_input=$(word 2,$^) -rd output=$@
+
+# The kit's density rules on the filled GDS
+density: $(FINAL_GDS)
+	rm -rf $(FLOW_REPORTS)/density
+	python3 $(KIT_KLAYOUT)/tech/drc/run_drc.py --path=$< --density_only --density_thr=$(FLOW_THREADS) \
+	  --run_dir=$(FLOW_REPORTS)/density > $(FLOW_REPORTS)/density.log 2>&1
+	grep -i "density\|violation" $(FLOW_REPORTS)/density.log | tail -20
+
+$(FLOW_REPORTS)/final_timing.txt: $(FINAL_DEF) flow/route_report.tcl
+	$(call stage_timing,$<,$@,extracted,$(STA_TOOL))
+
+$(FLOW_REPORTS)/hold_share.txt: $(FLOW_RESULTS)/6_1_fill.odb flow/route_hold_share.tcl
+	HOLD_DB=$< HOLD_OUT=$@ $(RUN_ROUTER) flow/route_hold_share.tcl
+	cat $@
+
+# Clock tree check on the final layout with its extracted parasitics
+clock-check: $(FINAL_DEF)
+	$(call clock_table,$(FINAL_DEF),$(FLOW_REPORTS)/clock_tree.txt,$(STA_TOOL))
