@@ -9,6 +9,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tests/scan/scan.mk
 include scripts/power/power.mk
+include tests/unit/unit.mk
 
 .PHONY: help test ci bench mutants early check-floorplan signoff clean
 
