@@ -12,6 +12,11 @@ RUN_SYNTHESIS = SYNTH_TOP=$(DESIGN_TOP) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FLO
 ROUTER_EXE := /usr/local/bin/laypnr
 RUN_ROUTER = $(ROUTER_EXE) -threads $(FLOW_THREADS) -no_splash -exit
 
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it, and
+# its CTS_ARGS replace the flow's own options, so the cluster size is given
+# again here.
+ROUTER_FLOW_VARS = CTS_ARGS="-sink_clustering_size 8 -max_skew 0.3"
+
 # Equivalence of the last flow netlist with the RTL
 RUN_EQUIVALENCE = RTL_FILES="$(RTL_FILES)" $(TOOLS_DIR)/equivalence.sh
 
