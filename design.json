@@ -17,6 +17,9 @@
     "rtl/sched_store.sv",
     "rtl/slot_demap.sv",
     "rtl/dr_loop.sv",
+    "rtl/corr_photon_queue.sv",
+    "rtl/corr_slot_period.sv",
+    "rtl/corr_sweep.sv",
     "rtl/corr_lane.sv",
     "rtl/corr_bank.sv",
     "rtl/range_compare.sv",

@@ -242,6 +242,8 @@ module rtr_core
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
     .flush             (flush),
+    .nco_loading       (nco_loading),
+    .nco_phase_init    (cfg.nco_phase_init),
     .acq_enable        (cfg.acq_enable),
     .guard_slots       (cfg.guard_slots),
     .frame_symbols     (cfg.frame_symbols),
