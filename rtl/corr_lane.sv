@@ -1,9 +1,8 @@
 // The bank hands us each photon already shifted by the sweep base, so the
-// lane only removes its own index LANE to find its lane symbol and slot. We
-// keep four open symbols, filed by the low two bits of the lane symbol, and
-// close the oldest on each strobe into a 32-symbol history. A void close
-// clears the history instead. The next stage counts matches against the
-// marker, and the count meets the threshold on its way to the bank.
+// lane only takes off its own index LANE to find its lane symbol and slot.
+// Four open symbols are filed by the low bits of the lane symbol, and each
+// strobe moves the oldest into a 32-symbol history, or clears the history
+// when the symbol is void. The next stage counts the matches with the marker.
 module corr_lane
   import rtr_pkg::*;
 #(
@@ -56,7 +55,7 @@ module corr_lane
   assign photon_entry = photon_symbol + {1'b0, wraps} - {1'b0, ~above_offset};
 
   // Open symbols
-  occupancy_t      entry_occupancy [OPEN_SYMBOLS];
+  occupancy_t entry_occupancy [OPEN_SYMBOLS];
   logic [3:0] entry_value [OPEN_SYMBOLS];
   logic       photon_write;
 
@@ -87,7 +86,7 @@ module corr_lane
   // Closing symbol
   // A photon in the same cycle as the strobe counts as arriving before it,
   // so a photon for the symbol being closed is merged here.
-  occupancy_t      closing_occupancy;
+  occupancy_t closing_occupancy;
   logic [3:0] closing_value;
   logic       merge_photon;
   logic       closed_single;

@@ -1,11 +1,8 @@
-// Acquisition sweep and lock of the correlator bank
-//
-// Everything here moves on strobes. A base decided at strobe n applies to
-// photons of count n + 2 on, so we keep the decisions of the last two strobes
-// beside the applied base and hand each released photon the base of its own
-// count. Lane symbol n + 1 is void and clears the lane histories when it
-// closes on strobe n + 3. The detection of the close at strobe n is acted on
-// at strobe n + 3, from a small table indexed by the strobe count.
+// The sweep and lock of the correlator bank move on strobes. A base decided at
+// strobe n applies to photons of count n + 2 on, so we keep the decisions of
+// the last two strobes beside the applied base and give each released photon
+// the base of its own count. Lane symbol n + 1 then closes void, and the
+// detection of the close at strobe n is acted on at strobe n + 3.
 module corr_sweep
   import rtr_pkg::*;
 #(
@@ -66,8 +63,8 @@ module corr_sweep
     end
   end
 
-  // Detections waiting for strobe n + 3
-  logic             record_valid [4];
+  // Detections waiting for strobe n + 3, by strobe count
+  logic              record_valid [4];
   logic [SLOT_W-1:0] record_base [4];
   logic [1:0]        acting_strobe;
   logic              acting;
