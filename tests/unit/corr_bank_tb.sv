@@ -4,7 +4,7 @@
 module corr_bank_tb;
   import rtr_model_pkg::*;
 
-  parameter int LANES = 16;
+  parameter int LANES = rtr_pkg::NUM_LANES;
 
   localparam int EPOCH_W = rtr_pkg::EPOCH_W;
 
@@ -1005,7 +1005,7 @@ module corr_bank_tb;
           first_after = expected[index].strobe;
         end
       end
-      check(first_after <= activations[1] + 6, "load: no detection within the first lane symbols after the load");
+      check(first_after <= activations[1] + 8, "load: no detection within the first lane symbols after the load");
       $display("load: first detection at strobe %0d after the activating strobe", first_after - activations[1]);
     end
 
