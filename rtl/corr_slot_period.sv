@@ -27,7 +27,7 @@ module corr_slot_period
   logic [SLOT_W+2:0] taken;
   logic [27:0]       quotient;
 
-  assign trial = {remainder, quotient[27:26]};
+  assign trial = {1'b0, remainder, quotient[27:26]};
   assign divisor_1 = {2'b00, divisor};
   assign divisor_2 = {1'b0, divisor, 1'b0};
   assign divisor_3 = divisor_1 + divisor_2;
