@@ -84,6 +84,9 @@ foreach reg $registers {
       set root [$cell findITerm CLK]
     } elseif { [regexp {^sg13g2_(buf|inv)_} $master] } {
       set root [$cell findITerm A]
+    } elseif { [string match sg13g2_mux2* $master] && [string match *clock_mux* [$cell getName]] } {
+      # A local clock mux takes its group's scan clock on A1 in test modes
+      set root [$cell findITerm A1]
     } else {
       error "clock of [$reg getName] comes through $master [$cell getName]"
     }
@@ -106,10 +109,6 @@ for { set group 0 } { $group < 4 } { incr group } {
 }
 
 set core [$block getCoreArea]
-set core_x [$core xMin]
-set core_y [$core yMin]
-set core_w [expr {[$core xMax] - $core_x}]
-set core_h [expr {[$core yMax] - $core_y}]
 
 # Core quadrant
 proc quadrant_of { x y core } {
@@ -162,50 +161,55 @@ foreach entry [lsort -integer -decreasing -index 0 [lsort -index 1 $gated]] {
   }
   dict set assignment $key $best
   lset group_count $best [expr {[lindex $group_count $best] + $size}]
-  dict incr quadrant_count $best,$quadrant $size
+  foreach reg [dict get $cluster_members $key] {
+    lassign [center $reg] reg_x reg_y
+    dict incr quadrant_count $best,[quadrant_of $reg_x $reg_y $core]
+  }
 }
 
-# Ungated registers by tile
-# Tiles of an 8 by 8 grid go to groups the same way, and a tile is split only
-# where its group fills up, which makes the counts exact.
-set tiles 8
+# Ungated registers by quadrant
+# The quadrant with the fewest registers is served first, while every group
+# still has room, and each register goes to the group with the fewest in its
+# quadrant. This makes the counts exact and spreads every group over the core.
 set open {}
 for { set group 0 } { $group < 4 } { incr group } {
   lappend open [expr {[lindex $target $group] - [lindex $group_count $group]}]
 }
-foreach domain {core evt spi} {
-  set tile_members [dict create]
-  dict for {key info} $clusters {
-    if { [string match "free:$domain:*" $key] } {
-      lassign [center [dict get $cluster_members $key]] x y
-      set column [expr {min($tiles - 1, ($x - $core_x) * $tiles / $core_w)}]
-      set row [expr {min($tiles - 1, ($y - $core_y) * $tiles / $core_h)}]
-      set step [expr {$row % 2 ? $tiles - 1 - $column : $column}]
-      dict lappend tile_members [expr {$row * $tiles + $step}] [list $x $key [quadrant_of $x $y $core]]
+set quadrant_members [dict create]
+set quadrant_total [dict create]
+for { set quadrant 0 } { $quadrant < 4 } { incr quadrant } {
+  dict set quadrant_members $quadrant {}
+  dict set quadrant_total $quadrant 0
+}
+dict for {key info} $clusters {
+  foreach reg [dict get $cluster_members $key] {
+    lassign [center $reg] x y
+    set quadrant [quadrant_of $x $y $core]
+    dict incr quadrant_total $quadrant
+    if { [string match free:* $key] } {
+      dict lappend quadrant_members $quadrant [list $x $y $key]
     }
   }
-  foreach tile [lsort -integer [dict keys $tile_members]] {
+}
+set quadrant_order [lsort -integer -index 1 [lmap quadrant {0 1 2 3} {list $quadrant [dict get $quadrant_total $quadrant]}]]
+foreach entry $quadrant_order {
+  set quadrant [lindex $entry 0]
+  foreach member [lsort -integer -index 1 [lsort -integer -index 0 [dict get $quadrant_members $quadrant]]] {
     set group -1
-    foreach member [lsort -integer -index 0 [lsort -index 1 [dict get $tile_members $tile]]] {
-      set quadrant [lindex $member 2]
-      if { $group < 0 || [lindex $open $group] == 0 } {
-        set group -1
-        for { set candidate 0 } { $candidate < 4 } { incr candidate } {
-          if { [lindex $open $candidate] == 0 } {
-            continue
-          }
-          set load [dict get $quadrant_count $candidate,$quadrant]
-          if { $group < 0 || $load < $best_load } {
-            set group $candidate
-            set best_load $load
-          }
-        }
+    for { set candidate 0 } { $candidate < 4 } { incr candidate } {
+      if { [lindex $open $candidate] == 0 } {
+        continue
       }
-      dict set assignment [lindex $member 1] $group
-      lset open $group [expr {[lindex $open $group] - 1}]
-      lset group_count $group [expr {[lindex $group_count $group] + 1}]
-      dict incr quadrant_count $group,$quadrant
+      set load [dict get $quadrant_count $candidate,$quadrant]
+      if { $group < 0 || $load < $best_load } {
+        set group $candidate
+        set best_load $load
+      }
     }
+    dict set assignment [lindex $member 2] $group
+    lset open $group [expr {[lindex $open $group] - 1}]
+    lset group_count $group [expr {[lindex $group_count $group] + 1}]
+    dict incr quadrant_count $group,$quadrant
   }
 }
 
@@ -293,10 +297,12 @@ for { set chain 0 } { $chain < 8 } { incr chain } {
     set previous [net_of [$reg findITerm Q] $block "scan_q_[$reg getName]"]
   }
 
+  # Placement may have buffered the pad's driver, so the search looks a few
+  # cells deep for the tie behind the scan-out mux.
   set pad_net [[[$block findInst u_pad_res_data_$chain] findITerm c2p] getNet]
   set tie_net ""
   set frontier [list $pad_net]
-  for { set depth 0 } { $depth < 4 && $tie_net eq "" } { incr depth } {
+  for { set depth 0 } { $depth < 12 && $tie_net eq "" } { incr depth } {
     set next {}
     foreach net $frontier {
       set driver [driver_of $net]

@@ -337,6 +337,10 @@ proc clock_group { reg mux_group } {
       set input [$cell findITerm A]
     }
     if { $input eq "NULL" } {
+      # a local clock mux passes its test clock on A1 in test modes
+      set input [$cell findITerm A1]
+    }
+    if { $input eq "NULL" } {
       return -1
     }
     set net [$input getNet]
@@ -373,14 +377,16 @@ dict for {chain names} $chains {
   if { [regexp {(^|\.)stage1(\[\d+\])?(\$\S*)?$} [string map {\\ ""} [lindex $names end]]] } {
     lappend wiring_faults "chain $chain ends on synchroniser stage [lindex $names end]"
   }
+  # The scan-out mux may sit behind buffers or inverter pairs that drive the pad
+  lassign [source_net [[[$block findInst u_pad_res_data_$chain] findITerm c2p] getNet]] mux_net pad_inverted
   set pad_driver ""
-  foreach iterm [[[[$block findInst u_pad_res_data_$chain] findITerm c2p] getNet] getITerms] {
+  foreach iterm [$mux_net getITerms] {
     if { [$iterm isOutputSignal] } {
       set pad_driver [$iterm getInst]
     }
   }
   set reaches 0
-  if { $pad_driver ne "" } {
+  if { $pad_driver ne "" && !$pad_inverted } {
     foreach iterm [$pad_driver getITerms] {
       if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [source_net [$iterm getNet]] eq [list $previous 0] } {
         set reaches 1
