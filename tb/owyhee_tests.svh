@@ -1,0 +1,1243 @@
+// Runs of the chip testbench, one task each
+
+  // Standard ranging settings on top of the current ones
+  function automatic settings_t ranging(random_source random, real ticks_per_symbol, int frame_symbols);
+    settings_t s;
+    s = current;
+    s.acq_enable = 1;
+    s.range_enable = 1;
+    s.result_enable = 1;
+    s.frame_symbols = frame_symbols;
+    s.hist_markers = 8;
+    s.marker_pattern = random_pattern(random, 16);
+    s.nco_rate = rate_for(ticks_per_symbol);
+    s.symbol_period = period_for(s.nco_rate);
+    return s;
+  endfunction
+
+  task automatic load_and_start(settings_t s);
+    apply(s);
+    command(COMMAND_NCO_LOAD);
+  endtask
+
+  task automatic check_loaded(settings_t s);
+    logic [15:0] flags;
+    reg_read(ADDR_FLAGS, flags);
+    if (now() + 100 < s.nco_load_tick && (flags[FLAG_NCO_LOAD_PENDING] !== 1'b1 || flags[FLAG_NCO_RUNNING] !== 1'b0))
+      fail($sformatf("FLAGS 0x%04h before the load tick, expected a pending load", flags));
+    wait_tick(s.nco_load_tick + 8);
+    reg_read(ADDR_FLAGS, flags);
+    if (flags[FLAG_NCO_LOAD_PENDING] !== 1'b0 || flags[FLAG_NCO_RUNNING] !== 1'b1)
+      fail($sformatf("FLAGS 0x%04h after the load tick, expected the NCO running", flags));
+  endtask
+
+  task automatic summary(segment seg);
+    $display("%s: %0d detections, %0d searches, %0d dropped, %0d stalls, longest search %0d cycles", seg.name,
+             seg.detections(), seg.searches.size(), seg.dropped, seg.stalls, seg.longest);
+  endtask
+
+  // Reads LAST_SEARCH_CYCLES as soon as the search of a marker has ended,
+  // since a waiting marker's search may follow at once, then the running
+  // total of SEARCH_STALLS where one is given. A read samples its register
+  // about 85 ticks after the frame starts.
+  task automatic check_search(int marker_id, int cycles, int stalls, string label);
+    longint seen;
+    wait_marker(marker_id, 4000);
+    seen = marker_seen.exists(marker_id) ? marker_seen[marker_id] : longint'(now());
+    wait_tick(u64'(seen) + u64'(cycles) + QUEUE_DRAIN_MAX + 20 - 85);
+    expect_reg(ADDR_LAST_SEARCH_CYCLES, 16'(cycles), {"LAST_SEARCH_CYCLES after ", label});
+    if (stalls >= 0)
+      expect_reg(ADDR_SEARCH_STALLS, 16'(stalls), {"SEARCH_STALLS after ", label});
+  endtask
+
+  // smoke: reset values, one marker acquired, eight searched and ranged
+  task automatic test_smoke();
+    random_source random;
+    settings_t s;
+    traffic plan;
+    segment seg;
+    u64 ends[$];
+    int offset;
+
+    random = new(64'h51);
+    plan = new;
+    offset = 3;
+    power_up();
+
+    expect_reg(ADDR_CHIP_ID, CHIP_ID, "CHIP_ID");
+    expect_reg(ADDR_CTRL, 16'h0000, "CTRL");
+    expect_reg(ADDR_FRAME_SYMBOLS, 16'd256, "FRAME_SYMBOLS");
+    expect_reg(ADDR_LOOP_SHIFTS, 16'h1008, "LOOP_SHIFTS");
+    expect_reg(ADDR_HIST_MARKERS, 16'd64, "HIST_MARKERS");
+
+    enable_intake();
+    calibrate();
+
+    s = ranging(random, 4.0, 65);
+    s.window_start = make_epoch(30, 0);
+    s.nco_load_tick = load_tick_after(s, 2, 400);
+
+    seg = new("smoke", s, 8);
+    seg.first_tick = now();
+    frame_ends(seg, 9, 65, ends);
+    far_end(plan, seg, offset, ends, ends[$] + 8, 80, random);
+    echo_markers(plan, seg, offset, ends, 130, 3, random);
+    seg.last_tick = epoch_coarse(seg.nco.boundary_epoch(ends[$] + 10));
+    seg.predict(plan);
+    expect_segment(seg);
+    offer(plan);
+
+    load_and_start(s);
+    check_loaded(s);
+    wait_tick(seg.last_tick);
+    drain(3000);
+    summary(seg);
+    check_status(status_of(seg), seg);
+  endtask
+
+  // workload: an event every cycle with acquisition, loop and searches running
+  task automatic test_workload();
+    random_source random;
+    settings_t s;
+    traffic plan;
+    segment seg;
+    u64 ends[$];
+    u64 first;
+    u64 last;
+    u64 symbol;
+    int offset;
+    int ahead;
+    int base[5];
+    int after[5];
+    int photons;
+    int markers;
+    int errors;
+    int accepted;
+    int longest;
+    int polls;
+    logic [15:0] value;
+    status_t expected;
+
+    random = new(64'h77);
+    plan = new;
+    offset = 5;
+    power_up();
+    enable_intake();
+    calibrate();
+
+    // A 1,024-entry burst fills the schedule, then frames every 260 cycles
+    s = ranging(random, 4.0, 65);
+    s.loop_enable = 1;
+    s.kp_shift = 31;
+    s.ki_shift = 31;
+    s.guard_slots = 48;
+    s.window_start = make_epoch(30, 0);
+    first = load_tick_after(s, 2, 5 * SPI_READ_TICKS + 300);
+    last = first + 16400;
+    s.nco_load_tick = first + 2400;
+
+    seg = new("workload", s, 8);
+    seg.first_tick = now();
+    seg.last_tick = last;
+    for (int i = 0; i < 1024; i++)
+      plan.tx_marker(first + u64'(i), random.below(4096));
+
+    symbol = seg.nco.first_strobe() + 2 + 40;
+    while (received_tick(seg, symbol, offset) + 400 < last) begin
+      ends.push_back(symbol);
+      symbol += 65;
+    end
+    far_end(plan, seg, offset, ends, ends[$] + 40, 90, random);
+    ahead = int'((received_tick(seg, ends[0], offset) + 130 - (first + 1030)) / 260);
+    echo_markers(plan, seg, offset, ends, 130, ahead, random);
+    fill(plan, seg, offset, first, last, random);
+
+    // Every data-slot photon sits at or after its slot centre, so the
+    // loop's corrections at shift 31 are exactly zero
+    foreach (plan.words[tick])
+      if (tick >= s.nco_load_tick && event_kind(plan.words[tick]) == EVENT_PHOTON) begin
+        u64 count;
+        int slot;
+        int error;
+        bit data_slot;
+        void'(seg.nco.demap(make_epoch(tick, int'(plan.words[tick][11:0])), count, slot, error, data_slot));
+        if (data_slot && (error < 0 || error >= 512)) begin
+          $display("ERROR plan workload: photon at tick %0d has error %0d", tick, error);
+          plan_errors++;
+        end
+      end
+
+    seg.predict(plan);
+    expect_segment(seg);
+    offer(plan);
+    plan.count(first, last, photons, markers, errors);
+
+    load_and_start(s);
+    read_accepted(base[0], base[1], base[2], base[3], base[4]);
+    if (now() >= first)
+      fail("the set-up ran into the traffic phase");
+
+    // The longest search, sampled all through the phase
+    longest = 0;
+    polls = 0;
+    while (now() < last) begin
+      reg_read(ADDR_LAST_SEARCH_CYCLES, value);
+      polls++;
+      if (value != 0 && value != 16'(seg.longest))
+        fail($sformatf("LAST_SEARCH_CYCLES reads %0d, the model's searches take %0d", value, seg.longest));
+      if (int'(value) > longest)
+        longest = int'(value);
+    end
+    wait_tick(last + 40);
+
+    read_accepted(after[0], after[1], after[2], after[3], after[4]);
+    accepted = ((after[0] - base[0]) & 'hFFFF) + ((after[1] - base[1]) & 'hFFFF) + ((after[2] - base[2]) & 'hFFFF);
+    if (((after[0] - base[0]) & 'hFFFF) != photons || ((after[1] - base[1]) & 'hFFFF) != markers ||
+        ((after[2] - base[2]) & 'hFFFF) != errors)
+      fail($sformatf("accepted %0d photons, %0d markers, %0d errors of %0d, %0d, %0d offered",
+                     (after[0] - base[0]) & 'hFFFF, (after[1] - base[1]) & 'hFFFF, (after[2] - base[2]) & 'hFFFF,
+                     photons, markers, errors));
+    if (after[3] != base[3] || after[4] != 0)
+      fail($sformatf("EVENTS_DISCARDED moved from %0d to %0d, EVENTS_HELD %0d", base[3], after[3], after[4]));
+
+    drain(4000);
+
+    // The bench's own timing: a range packet follows the marker that
+    // closed its half by the search, its wait and at most one readout
+    if (readout_gap.size() == 0)
+      fail("no range packet to time");
+    foreach (readout_gap[i]) begin
+      longint low;
+      longint high;
+      low = longint'(readout_search_cycles[i]);
+      high = longint'(readout_wait[i]) + low + longint'(QUEUE_DRAIN_MAX + READOUT_MAX + PACKET_SLACK);
+      if (readout_gap[i] < low || readout_gap[i] > high)
+        fail($sformatf("range packet %0d came %0d cycles after its marker, outside %0d..%0d", i, readout_gap[i], low,
+                       high));
+      if (longest > 0 && readout_gap[i] < longint'(longest))
+        fail($sformatf("range packet %0d came %0d cycles after its marker, under the %0d-cycle search", i,
+                       readout_gap[i], longest));
+    end
+
+    summary(seg);
+    $display("%0d status polls, %0d readouts timed", polls, readout_gap.size());
+    $display("FIGURE search_cycles %0d", longest);
+    $display("FIGURE intake_events %0d", accepted);
+    $display("FIGURE intake_cycles %0d", last - first + 1);
+
+    expected = status_of(seg);
+    expected.flags[FLAG_LOOP_LOCKED] = 1;
+    check_status(expected, seg);
+    expect_wide(ADDR_NCO_RATE_NOW, 3, s.nco_rate, "NCO_RATE_NOW");
+  endtask
+
+  // search_run42: a 42-epoch run walks in 256 cycles, a 43-epoch run stalls once
+  task automatic test_search_run42();
+    random_source random;
+    settings_t s;
+    traffic plan;
+    segment seg;
+    segment geometry;
+    rtr_range_model trial;
+    search_t found;
+    u64 ends[$];
+    u64 block[$];
+    u64 block_first;
+    u64 received[2];
+    int offset;
+    bit placed;
+
+    random = new(64'h42);
+    plan = new;
+    offset = 2;
+    power_up();
+    enable_intake();
+    calibrate();
+
+    s = ranging(random, 4.0, 160);
+    s.nco_load_tick = load_tick_after(s, 4, 400);
+    geometry = new("geometry", s, 8);
+    geometry.first_tick = now();
+    frame_ends(geometry, 8, 160, ends);
+    received[0] = geometry.nco.boundary_epoch(ends[0] + 1) + u64'(offset) * geometry.nco.slot_period();
+    received[1] = geometry.nco.boundary_epoch(ends[1] + 1) + u64'(offset) * geometry.nco.slot_period();
+
+    // 100 transmit markers 24 ticks apart, before any photon
+    block_first = epoch_coarse(received[0]) - 2700;
+    for (int i = 0; i < 100; i++)
+      block.push_back(make_epoch(block_first + 24 * u64'(i), random.below(4096)));
+
+    // Window start that puts 42 of them in the first window and 43 in the
+    // second, aligned to the walk's groups so that the 43rd stalls once
+    placed = 0;
+    for (int step = 0; step < 384 && !placed; step++) begin
+      u64 start;
+      int hits[2];
+      int stalls[2];
+      start = make_epoch(1000, 0) + u64'(step) * 1024;
+      trial = new(start, 12, 0, 8);
+      foreach (block[i])
+        trial.add_marker(block[i]);
+      for (int k = 0; k < 2; k++) begin
+        found = trial.search(received[k]);
+        hits[k] = found.hits.size();
+        stalls[k] = found.stalls;
+      end
+      if (hits[0] == 42 && hits[1] == 43 && stalls[1] == 1) begin
+        s.window_start = start;
+        placed = 1;
+      end
+    end
+    if (!placed) begin
+      $display("ERROR plan search_run42: no window start gives runs of 42 and 43");
+      plan_errors++;
+    end
+
+    seg = new("search_run42", s, 8);
+    seg.first_tick = now();
+    foreach (block[i])
+      plan.tx_marker(epoch_coarse(block[i]), epoch_fine(block[i]));
+    far_end(plan, seg, offset, ends, ends[$] + 8, 80, random);
+    seg.last_tick = epoch_coarse(seg.nco.boundary_epoch(ends[$] + 10));
+    seg.predict(plan);
+    expect_segment(seg);
+    offer(plan);
+
+    if (seg.searches.size() < 2 || seg.searches[0].hits != 42 || seg.searches[1].hits != 43 ||
+        seg.searches[1].stalls != 1) begin
+      $display("ERROR plan search_run42: the first searches do not hold runs of 42 and 43");
+      plan_errors++;
+    end
+
+    load_and_start(s);
+    check_search(0, seg.searches[0].cycles, 0, "the 42-epoch run");
+    check_search(1, seg.searches[1].cycles, seg.searches[1].stalls, "the 43-epoch run");
+    wait_tick(seg.last_tick);
+    drain(3000);
+    summary(seg);
+    check_status(status_of(seg), seg);
+  endtask
+
+  // search_window_all: all 1,024 walked epochs in the window
+  task automatic test_search_window_all();
+    random_source random;
+    settings_t s;
+    traffic plan;
+    segment seg;
+    u64 ends[$];
+    u64 burst_first;
+    int offset;
+
+    random = new(64'h1024);
+    plan = new;
+    offset = 4;
+    power_up();
+    enable_intake();
+    calibrate();
+
+    s = ranging(random, 4.0, 375);
+    s.bin_shift = 20;
+    s.window_start = 0;
+    s.nco_load_tick = load_tick_after(s, 3, 400);
+    if (s.nco_load_tick < now() + 1800)
+      s.nco_load_tick = now() + 1800;
+
+    seg = new("search_window_all", s, 8);
+    seg.first_tick = now();
+    frame_ends(seg, 8, 375, ends);
+    burst_first = received_tick(seg, ends[0], offset) - 1676;
+    for (int i = 0; i < 1024; i++)
+      plan.tx_marker(burst_first + u64'(i), random.below(4096));
+    far_end(plan, seg, offset, ends, ends[$] + 8, 60, random);
+    seg.last_tick = epoch_coarse(seg.nco.boundary_epoch(ends[$] + 10));
+    seg.predict(plan);
+    expect_segment(seg);
+    offer(plan);
+
+    load_and_start(s);
+    check_search(0, seg.searches[0].cycles, seg.searches[0].stalls, "a full window");
+    wait_tick(seg.last_tick);
+    drain(5000);
+    summary(seg);
+    check_status(status_of(seg), seg);
+  endtask
+
+  // search_buffer: starts at every remainder, writes buffered during a
+  // search and read by the next one, a stolen cycle, a dropped marker
+  task automatic test_search_buffer();
+    random_source random;
+    settings_t s;
+    traffic plan;
+    segment seg;
+    u64 ends[$];
+    u64 tick;
+    u64 after_a;
+    int offset;
+    int a;
+
+    random = new(64'hB0F);
+    plan = new;
+    offset = 1;
+    power_up();
+    enable_intake();
+    calibrate();
+
+    s = ranging(random, 4.0, 256);
+    s.bin_shift = 14;
+    s.window_start = 0;
+    s.nco_load_tick = load_tick_after(s, 8, 400);
+    if (s.nco_load_tick < now() + 5700)
+      s.nco_load_tick = now() + 5700;
+
+    seg = new("search_buffer", s, 8);
+    seg.first_tick = now();
+    frame_ends(seg, 4, 160, ends);
+    a = ends.size();
+    ends.push_back(ends[3] + 200);
+    ends.push_back(ends[a] + 32);
+    ends.push_back(ends[a] + 64);
+    ends.push_back(ends[a] + 224);
+    ends.push_back(ends[a] + 384);
+    far_end(plan, seg, offset, ends, ends[$] + 8, 0, random);
+
+    // A burst of 1,024 that no window reaches, so that every start is W - 1024
+    tick = received_tick(seg, ends[0], offset) - 5423;
+    for (int i = 0; i < 1024; i++)
+      plan.tx_marker(tick + u64'(i), random.below(4096));
+
+    // Before each of the first four searches: four in one bin and one more,
+    // so that the start steps through the four remainders
+    for (int k = 0; k < 4; k++) begin
+      tick = received_tick(seg, ends[k], offset) - 270;
+      for (int i = 0; i < 4; i++) begin
+        tick = plan.free_after(tick);
+        plan.tx_marker(tick, random.below(4096));
+        tick++;
+      end
+      plan.tx_marker(plan.free_after(received_tick(seg, ends[k], offset) - 150), random.below(4096));
+    end
+
+    // 150 ahead of search A, so that it stalls long enough for a third
+    // marker to be dropped while the second waits
+    tick = received_tick(seg, ends[a], offset) - 400;
+    for (int i = 0; i < 150; i++) begin
+      tick = plan.free_after(tick);
+      plan.tx_marker(tick, random.below(4096));
+      tick++;
+    end
+
+    // Five during search A: four wait in the buffer, the fifth steals a
+    // cycle, and search B reaches all five
+    after_a = epoch_coarse(seg.nco.boundary_epoch(ends[a] + 2)) + 80;
+    for (int i = 0; i < 5; i++) begin
+      after_a = plan.free_after(after_a);
+      plan.tx_marker(after_a, random.below(4096));
+      after_a++;
+    end
+
+    seg.last_tick = epoch_coarse(seg.nco.boundary_epoch(ends[$] + 10));
+    seg.predict(plan);
+    expect_segment(seg);
+    offer(plan);
+
+    for (int k = 0; k < 4; k++)
+      if (seg.searches.size() > k && seg.searches[k].start_index % 4 != (k + 1) % 4) begin
+        $display("ERROR plan search_buffer: search %0d starts at %0d", k, seg.searches[k].start_index);
+        plan_errors++;
+      end
+    if (seg.overflows != 1 || seg.dropped != 1) begin
+      $display("ERROR plan search_buffer: %0d overflows and %0d drops planned", seg.overflows, seg.dropped);
+      plan_errors++;
+    end
+
+    load_and_start(s);
+    for (int k = 0; k < 4; k++)
+      check_search(k, seg.searches[k].cycles, 0, $sformatf("a start at remainder %0d", (k + 1) % 4));
+    check_search(a, seg.searches[4].cycles, -1, "a stolen cycle");
+    wait_tick(seg.last_tick);
+    drain(4000);
+    summary(seg);
+    check_status(status_of(seg), seg);
+  endtask
+
+  // low_rate_dark: sparse photons, long dark stretches, erased marker symbols
+  task automatic test_low_rate_dark();
+    random_source random;
+    settings_t s;
+    traffic plan;
+    segment seg;
+    u64 ends[$];
+    u64 previous;
+    u64 widest;
+    u64 tick;
+    logic [31:0] skip[6];
+    int offset;
+    int value;
+    int extra;
+
+    random = new(64'hDA4C);
+    plan = new;
+    offset = 6;
+    power_up();
+    enable_intake();
+    calibrate();
+
+    s = current;
+    s.acq_enable = 1;
+    s.result_enable = 1;
+    s.guard_slots = 8;
+    s.frame_symbols = 64;
+    s.marker_pattern = random_pattern(random, 16);
+    s.nco_rate = rate_for(13.3);
+    s.symbol_period = period_for(s.nco_rate);
+    s.nco_phase = 64'h0003_8000_0000;
+    s.nco_load_tick = load_tick_after(s, 8, 400);
+    s.far_start = make_epoch(s.nco_load_tick, 0);
+    s.far_period = u64'(64.0 * 13.3 * 4096.0) + 777;
+
+    seg = new("low_rate_dark", s, 8);
+    seg.first_tick = now();
+    frame_ends(seg, 6, 64, ends);
+
+    // Up to four missing symbols still detect, five do not, and two photons
+    // in one symbol count as an erasure
+    skip[0] = '0;
+    skip[1] = (32'd1 << 3) | (32'd1 << 10) | (32'd1 << 17) | (32'd1 << 29);
+    skip[2] = (32'd1 << 0) | (32'd1 << 8) | (32'd1 << 16) | (32'd1 << 24) | (32'd1 << 31);
+    skip[3] = (32'd1 << 5) | (32'd1 << 6) | (32'd1 << 30);
+    skip[4] = '0;
+    skip[5] = (32'd1 << 12) | (32'd1 << 13);
+    foreach (ends[k])
+      void'(place_marker(plan, seg.nco, ends[k], offset, s.marker_pattern, skip[k], random));
+    value = int'(s.marker_pattern[4*20 +: 4]);
+    extra = 0;
+    for (int step = 7; step < 16 && extra == 0; step += 2)
+      extra = place_symbol(plan, seg.nco, ends[3] - 31 + 20, offset, (value + step) % 16, 1);
+    if (extra == 0) begin
+      $display("ERROR plan low_rate_dark: no room for the second photon");
+      plan_errors++;
+    end
+
+    // A few noise photons in the dark between markers
+    for (int k = 0; k + 1 < ends.size(); k++) begin
+      tick = received_tick(seg, ends[k], offset) + 20 + u64'(random.below(200));
+      plan.photon(make_epoch(plan.free_after(tick), random.below(4096)), random.below(4));
+    end
+
+    // Gaps of more than 256 ticks between events
+    previous = 0;
+    widest = 0;
+    foreach (plan.words[t]) begin
+      if (previous != 0 && t - previous > widest)
+        widest = t - previous;
+      previous = t;
+    end
+    if (widest <= 256) begin
+      $display("ERROR plan low_rate_dark: the widest gap is %0d ticks", widest);
+      plan_errors++;
+    end
+
+    seg.last_tick = epoch_coarse(seg.nco.boundary_epoch(ends[$] + 10));
+    seg.predict(plan);
+    expect_segment(seg);
+    offer(plan);
+    $display("low_rate_dark: widest gap %0d ticks, %0d markers sent", widest, ends.size());
+
+    load_and_start(s);
+    wait_tick(seg.last_tick);
+    drain(2000);
+    summary(seg);
+    check_status(status_of(seg), seg);
+  endtask
+
+  // demap_fast: one symbol per tick, a photon in nearly every tick
+  task automatic test_demap_fast();
+    random_source random;
+    settings_t s;
+    traffic plan;
+    segment seg;
+    u64 ends[$];
+    u64 last;
+    int offset;
+    int raised;
+
+    random = new(64'hFA57);
+    plan = new;
+    offset = 3;
+    power_up();
+    enable_intake();
+    calibrate();
+
+    s = current;
+    s.acq_enable = 1;
+    s.result_enable = 1;
+    s.guard_slots = 0;
+    s.frame_symbols = 64;
+    s.nco_rate = rate_for(1.0);
+    s.symbol_period = period_for(s.nco_rate);
+
+    // Values past 12 move a photon into the next tick, which then loses its
+    // own, so the marker keeps three of them
+    s.marker_pattern = random_pattern(random, 13);
+    raised = 0;
+    while (raised < 3) begin
+      int k;
+      k = random.below(32);
+      if (s.marker_pattern[4*k +: 4] < 13) begin
+        s.marker_pattern[4*k +: 4] = 4'(13 + random.below(3));
+        raised++;
+      end
+    end
+    s.nco_load_tick = load_tick_after(s, 2, 400);
+
+    seg = new("demap_fast", s, 8);
+    seg.first_tick = now();
+    frame_ends(seg, 40, 64, ends);
+    foreach (ends[k])
+      void'(place_marker(plan, seg.nco, ends[k], offset, s.marker_pattern, '0, random));
+    for (u64 symbol = seg.nco.first_strobe() + 2; symbol <= ends[$] + 8; symbol++)
+      if (!in_marker(symbol, ends))
+        void'(place_symbol(plan, seg.nco, symbol, offset, random.below(13), random.below(4)));
+    last = epoch_coarse(seg.nco.boundary_epoch(ends[$] + 10));
+    for (u64 tick = s.nco_load_tick; tick <= last; tick++)
+      if (!plan.busy(tick))
+        plan.tdc_error(tick, random.below(4096), random.below(2));
+    seg.last_tick = last;
+    seg.predict(plan);
+    expect_segment(seg);
+    offer(plan);
+
+    load_and_start(s);
+    wait_tick(seg.last_tick);
+    drain(2000);
+    summary(seg);
+    check_status(status_of(seg), seg);
+  endtask
+
+  // The base the bank had decided by some strobe in a range
+  function automatic bit base_seen(segment seg, u64 first_strobe, u64 last_strobe, int value);
+    for (u64 strobe = first_strobe; strobe <= last_strobe; strobe++) begin
+      int base;
+      base = -1;
+      foreach (seg.bank.changes[i])
+        if (seg.bank.changes[i].decided_at <= strobe)
+          base = seg.bank.changes[i].base;
+      if (base == value)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // sweep: the lane count from the chip, the sweep length against the model,
+  // a marker cut by every dwell change found after the wait, offsets modulo S
+  task automatic test_sweep();
+    random_source random;
+    settings_t s;
+    traffic plan;
+    segment first_pass;
+    segment seg;
+    segment modulo;
+    u64 ends[$];
+    u64 symbol;
+    u64 sample;
+    u64 count_lo;
+    u64 count_hi;
+    logic [15:0] value;
+    int observed[$];
+    int lanes;
+    int dwells;
+    int frames;
+    int offset;
+    int reads;
+    status_t expected;
+
+    random = new(64'h5EE9);
+    plan = new;
+    offset = 40;
+    power_up();
+    enable_intake();
+    calibrate();
+
+    // G = 48, so that the base of the second dwell is the lane count
+    s = current;
+    s.acq_enable = 1;
+    s.result_enable = 1;
+    s.guard_slots = 48;
+    s.frame_symbols = 128;
+    s.marker_pattern = random_pattern(random, 16);
+    s.nco_rate = rate_for(4.0);
+    s.symbol_period = period_for(s.nco_rate);
+    s.nco_load_tick = load_tick_after(s, 2, 400);
+
+    // Markers straddle every dwell change of the first sweep
+    first_pass = new("sweep", s, 8);
+    first_pass.first_tick = now();
+    symbol = first_pass.nco.first_strobe() + 2 + 128 + 15;
+    for (int k = 0; k < 4; k++)
+      ends.push_back(symbol + 128 * u64'(k));
+    foreach (ends[k])
+      void'(place_marker(plan, first_pass.nco, ends[k], offset, s.marker_pattern, '0, random));
+    offer(plan);
+
+    load_and_start(s);
+    wait_tick(s.nco_load_tick + 4 * 131 + 60);
+    reg_read(ADDR_SWEEP_BASE, value);
+    lanes = int'(value);
+    $display("sweep: the second dwell starts at base %0d", lanes);
+    if (lanes < 8 || lanes > 24) begin
+      fail($sformatf("SWEEP_BASE reads %0d in the second dwell, not a lane count of 8 to 24", lanes));
+      lanes = 16;
+    end
+    dwells = sweep_periods(lanes, s.guard_slots);
+    observed.push_back(lanes);
+
+    // Enough frames for the second sweep to reach the marker's dwell
+    frames = dwells + offset / lanes + 3;
+    for (int k = 4; k < frames; k++) begin
+      ends.push_back(symbol + 128 * u64'(k));
+      void'(place_marker(plan, first_pass.nco, ends[k], offset, s.marker_pattern, '0, random));
+    end
+    offer_from(plan, now() + 8);
+
+    seg = new("sweep", s, lanes);
+    seg.first_tick = first_pass.first_tick;
+    seg.last_tick = epoch_coarse(first_pass.nco.boundary_epoch(ends[$] + 10));
+    seg.predict(plan);
+    expect_segment(seg);
+    if (seg.detections() == 0 || seg.bank.markers[0].lane_symbol < ends[dwells]) begin
+      $display("ERROR plan sweep: the first detection is not in the second sweep");
+      plan_errors++;
+    end
+
+    // SWEEP_BASE against the bases the model decides, until the detection
+    reads = 0;
+    while (!marker_seen.exists(marker_ids - seg.detections()) && now() < seg.last_tick) begin
+      sample = now() + 88;
+      reg_read(ADDR_SWEEP_BASE, value);
+      reads++;
+      count_lo = seg.nco.phase_at(sample - 80) >> 32;
+      count_hi = seg.nco.phase_at(sample + 10) >> 32;
+      if (!base_seen(seg, count_lo, count_hi, int'(value)))
+        fail($sformatf("SWEEP_BASE reads %0d near strobe %0d, not a base the model decides there", value, count_hi));
+      if (observed.size() == 0 || observed[$] != int'(value))
+        observed.push_back(int'(value));
+    end
+    $display("sweep: %0d lanes, %0d dwells a sweep, bases seen %p", lanes, dwells, observed);
+    for (int k = 1; k <= dwells; k++)
+      if (observed.size() < k || observed[k-1] != (k % dwells) * lanes % (16 + s.guard_slots))
+        fail($sformatf("sweep of %0d dwells expected, bases seen %p", dwells, observed));
+
+    wait_tick(seg.last_tick);
+    drain(2000);
+    expect_reg(ADDR_FLAGS, 16'h002D, "FLAGS after the lock");
+
+    // Offsets taken modulo S at G = 4, where the marker's offset lies past
+    // the lanes of the first dwell
+    s.acq_enable = 0;
+    apply(s);
+    s.acq_enable = 1;
+    s.guard_slots = 4;
+    s.frame_symbols = 64;
+    s.nco_load_tick = load_tick_after(s, 2, 400);
+    plan = new;
+    modulo = new("sweep modulo", s, lanes);
+    modulo.first_tick = now();
+    modulo.estimator = seg.estimator;
+    offset = 18;
+    frame_ends(modulo, 5, 64, ends);
+    far_end(plan, modulo, offset, ends, ends[$] + 8, 70, random);
+    modulo.last_tick = epoch_coarse(modulo.nco.boundary_epoch(ends[$] + 10));
+    modulo.predict(plan);
+    expect_segment(modulo);
+    offer(plan);
+    load_and_start(s);
+    wait_tick(modulo.last_tick);
+    drain(2000);
+    summary(seg);
+    summary(modulo);
+
+    expected = status_of(modulo);
+    expected.detections = seg.detections() + modulo.detections();
+    check_status(expected, modulo);
+  endtask
+
+  // Settings for the reset runs: a window of plus and minus 8,192 ticks,
+  // so that any entry a flush missed would hit, and dwells of 128 symbols,
+  // so that the lock holds across the longer gaps
+  function automatic settings_t catch_all(random_source random);
+    settings_t s;
+    s = ranging(random, 4.0, 128);
+    s.bin_shift = 16;
+    s.window_start = (u64'(0) - make_epoch(8192, 0)) & MASK_60;
+    return s;
+  endfunction
+
+  // Markers 80 symbols apart, a burst of transmit markers ahead of the
+  // first, one after each marker, and an event in every tick to fill_end
+  function automatic void busy_traffic(traffic plan, segment seg, int offset, int frames, int burst, u64 fill_end,
+                                       random_source random, ref u64 ends[$]);
+    u64 tick;
+    frame_ends(seg, frames, 80, ends);
+    tick = received_tick(seg, ends[0], offset) - 600;
+    for (int i = 0; i < burst; i++)
+      plan.tx_marker(tick + u64'(i), random.below(4096));
+    far_end(plan, seg, offset, ends, ends[$] + 8, 80, random);
+    echo_markers(plan, seg, offset, ends, 130, 0, random);
+    if (fill_end != 0)
+      fill(plan, seg, offset, now() + 20, fill_end, random);
+  endfunction
+
+  // evt_reset: a late evt_clk, then an event-domain reset in continuous
+  // traffic with an event in the first cycle after it
+  task automatic test_evt_reset();
+    random_source random;
+    settings_t s;
+    traffic plan;
+    segment first;
+    segment seg;
+    u64 ends[$];
+    u64 first_tick;
+    longint released;
+    int offset;
+    int base[5];
+    int after[5];
+    int accepted;
+    int counted;
+    int offered;
+    int photons;
+    int markers;
+    int errors;
+    logic [15:0] word;
+    status_t expected;
+
+    random = new(64'hE7E5);
+    offset = 2;
+
+    // evt_clk starts 2 us after rst_n
+    power_up();
+    enable_intake();
+    wait_cycles(60);
+    reg_read(ADDR_FLAGS, word);
+    if (word[FLAG_TIMELINE_VALID] !== 1'b0)
+      fail($sformatf("FLAGS 0x%04h with evt_clk stopped", word));
+    wait_cycles(200);
+    evt_running = 1;
+    calibrate();
+    expect_reg(ADDR_EVENTS_DISCARDED, 16'd0, "EVENTS_DISCARDED after a late evt_clk");
+
+    // Five searches, then the reset with traffic running on through it
+    s = catch_all(random);
+    s.nco_load_tick = load_tick_after(s, 2, 400);
+    plan = new;
+    first = new("before the event reset", s, 8);
+    first.first_tick = now();
+    first.last_tick = now() + 20000;
+    busy_traffic(plan, first, offset, 5, 60, 0, random, ends);
+    first.last_tick = received_tick(first, ends[$], offset) + 600;
+    fill(plan, first, offset, now() + 20, first.last_tick + 3000, random);
+    first.predict(plan);
+    expect_segment(first);
+    offer(plan);
+    load_and_start(s);
+    wait_tick(first.last_tick);
+    summary(first);
+
+    s.evt_soft_reset = 1;
+    apply(s);
+    reg_read(ADDR_FLAGS, word);
+    if (word[FLAG_TIMELINE_VALID] !== 1'b0)
+      fail($sformatf("FLAGS 0x%04h with the event domain in reset", word));
+    read_accepted(base[0], base[1], base[2], base[3], base[4]);
+    if (base[4] != 0)
+      fail($sformatf("EVENTS_HELD reads %0d in an event-domain reset", base[4]));
+    s.evt_soft_reset = 0;
+    apply(s);
+
+    // A frame's last bit comes 20 ticks before its task returns, so the
+    // events offered since that bit are counted from there. The count of
+    // events accepted then gives the first tick of the new timeline.
+    released = u_events.tick;
+    offered = int'(u_events.offered) - 20;
+    while (u_events.pending() != 0)
+      @(posedge core_clk);
+    wait_cycles(40);
+    offered = int'(u_events.offered) - offered;
+    read_accepted(after[0], after[1], after[2], after[3], after[4]);
+    accepted = ((after[0] - base[0]) & 'hFFFF) + ((after[1] - base[1]) & 'hFFFF) + ((after[2] - base[2]) & 'hFFFF);
+    counted = accepted + ((after[3] - base[3]) & 'hFFFF) + after[4];
+    if (counted > offered || counted + 16 < offered)
+      fail($sformatf("after the event reset %0d offered, %0d accepted, %0d discarded, %0d held", offered, accepted,
+                     (after[3] - base[3]) & 'hFFFF, after[4]));
+    read_wide(ADDR_FIRST_TICK, 3, first_tick);
+    if (first_tick > u64'(u_events.last_launch - released))
+      fail($sformatf("FIRST_TICK %0d after the event reset, when the counter ran about %0d ticks", first_tick,
+                     u_events.last_launch - released));
+    tick_offset = longint'(first_tick) - (u_events.last_launch - longint'(accepted) + 1);
+    $display("evt_reset: %0d events accepted on the new timeline from tick %0d", accepted, first_tick);
+
+    // Nine searches on the new timeline, whose first readout shows that the
+    // schedule and both halves were flushed
+    plan = new;
+    s.nco_load_tick = load_tick_after(s, 2, 400);
+    seg = new("after the event reset", s, 8);
+    seg.first_tick = now();
+    busy_traffic(plan, seg, offset, 9, 50, 0, random, ends);
+    seg.last_tick = received_tick(seg, ends[$], offset) + 600;
+    seg.predict(plan);
+    expect_segment(seg);
+    offer(plan);
+    plan.count(seg.first_tick, seg.last_tick, photons, markers, errors);
+    load_and_start(s);
+    wait_tick(seg.last_tick);
+    drain(3000);
+    summary(seg);
+
+    expected = status_of(seg);
+    expected.photons = after[0] + photons;
+    expected.markers = after[1] + markers;
+    expected.errors = after[2] + errors;
+    expected.discarded = after[3];
+    expected.held = after[4];
+    expected.detections = first.detections() + seg.detections();
+    expected.stalls = first.stalls + seg.stalls;
+    expected.overflows = first.overflows + seg.overflows;
+    check_status(expected, seg);
+  endtask
+
+  // core_reset: a core soft reset in continuous traffic, an event and an
+  // SPI write in the first cycles after, a marker during the histogram clear
+  task automatic test_core_reset();
+    random_source random;
+    settings_t s;
+    traffic plan;
+    segment first;
+    segment seg;
+    u64 ends[$];
+    u64 tick;
+    u64 reset_end;
+    int offset;
+    int after[5];
+    int accepted;
+    int counted;
+    int offered;
+    int held;
+    logic [15:0] word;
+    status_t expected;
+
+    random = new(64'hC02E);
+    offset = 5;
+    power_up();
+    enable_intake();
+    calibrate();
+
+    s = catch_all(random);
+    s.nco_load_tick = load_tick_after(s, 2, 400);
+    plan = new;
+    first = new("before the core reset", s, 8);
+    first.first_tick = now();
+    busy_traffic(plan, first, offset, 5, 50, 0, random, ends);
+    first.last_tick = received_tick(first, ends[$], offset) + 600;
+    fill(plan, first, offset, now() + 20, first.last_tick + 2500, random);
+    first.predict(plan);
+    expect_segment(first);
+    offer(plan);
+    load_and_start(s);
+    wait_tick(first.last_tick);
+    summary(first);
+
+    // The next load tick goes in ahead of the reset, since settings survive
+    // it, and the first marker after it meets the histogram clear
+    reg_read(ADDR_EVENTS_HELD, word);
+    held = int'(word);
+    s.nco_load_tick = now() + 4 * SPI_WRITE_TICKS + 420;
+    s.nco_load_tick = now() + u64'(writes_needed(s) + 1) * SPI_WRITE_TICKS + 420;
+    apply(s);
+    command(COMMAND_CORE_SOFT_RESET);
+    reset_end = now() - 20;
+    offered = int'(u_events.offered) - 20;
+
+    plan = new;
+    seg = new("after the core reset", s, 8);
+    seg.first_tick = reset_end;
+    seg.hist_ready_lo = reset_end + 1024;
+    seg.hist_ready_hi = reset_end + 1024 + 120;
+    ends.delete();
+    ends.push_back(seg.nco.first_strobe() + 2 + 32);
+    for (int k = 1; k < 9; k++)
+      ends.push_back(ends[0] + 200 + 80 * u64'(k - 1));
+    tick = received_tick(seg, ends[1], offset) - 600;
+    for (int i = 0; i < 40; i++)
+      plan.tx_marker(tick + u64'(i), random.below(4096));
+    far_end(plan, seg, offset, ends, ends[$] + 8, 80, random);
+    echo_markers(plan, seg, offset, ends, 130, 0, random);
+    seg.last_tick = received_tick(seg, ends[$], offset) + 300;
+    fill(plan, seg, offset, now() + 4, seg.last_tick, random);
+    u_events.drop_from(longint'(now() + 4) - tick_offset);
+    seg.predict(plan);
+    expect_segment(seg);
+    offer(plan);
+    if (seg.dropped != 1) begin
+      $display("ERROR plan core_reset: %0d markers planned to meet the histogram clear", seg.dropped);
+      plan_errors++;
+    end
+    command(COMMAND_NCO_LOAD);
+
+    while (u_events.pending() != 0)
+      @(posedge core_clk);
+    offered = int'(u_events.offered) - offered;
+    drain(3000);
+    summary(seg);
+
+    // Held during the reset, discarded until the timeline was valid,
+    // accepted from then to the end
+    read_accepted(after[0], after[1], after[2], after[3], after[4]);
+    accepted = after[0] + after[1] + after[2];
+    counted = accepted + after[3] + after[4] - held;
+    if (after[4] <= held)
+      fail("no event held off during the core reset");
+    if (counted > offered || counted + 16 < offered)
+      fail($sformatf("after the core reset %0d offered, %0d accepted, %0d discarded, %0d held", offered, accepted,
+                     after[3], after[4] - held));
+    expect_wide(ADDR_FIRST_TICK, 3, u64'(u_events.last_launch - longint'(accepted) + 1 + tick_offset),
+                "FIRST_TICK after the core reset");
+    $display("core_reset: %0d held in the reset, %0d discarded, %0d accepted", after[4] - held, after[3], accepted);
+
+    expected = status_of(seg);
+    expected.photons = after[0];
+    expected.markers = after[1];
+    expected.errors = after[2];
+    expected.discarded = after[3];
+    expected.held = after[4];
+    check_status(expected, seg);
+  endtask
+
+  // spi_cases: frames around resets, read after write, cut frames
+  task automatic test_spi_cases();
+    logic [31:0] echo;
+    logic [15:0] word;
+    random_source random;
+    logic [15:0] value;
+
+    random = new(64'h5B1);
+
+    // A frame that rst_n releases half way is ignored
+    rst_n = 1'b0;
+    u_results.enabled = 0;
+    wait_cycles(4);
+    fork
+      u_spi.transfer({8'd0, 1'b0, 7'(ADDR_GUARD_SLOTS), 16'h002A}, 24, echo);
+      begin
+        #(1000.0);
+        rst_n = 1'b1;
+      end
+    join
+    u_results.enabled = 1;
+    miso_check = 1;
+    begin
+      logic [15:0] image[int];
+      current = reset_settings();
+      settings_image(current, image);
+      written = image;
+    end
+
+    // The first write after reset, and a read right after it
+    reg_write(ADDR_FRAME_SYMBOLS, 16'h1234);
+    expect_reg(ADDR_FRAME_SYMBOLS, 16'h1234, "FRAME_SYMBOLS read after its write");
+    expect_reg(ADDR_GUARD_SLOTS, 16'd4, "GUARD_SLOTS after a frame cut by reset");
+
+    // A whole write frame while rst_n is low is lost with the reset
+    fork
+      begin
+        rst_n = 1'b0;
+        u_spi.transfer({8'd0, 1'b0, 7'(ADDR_MATCH_THRESHOLD), 16'h0011}, 24, echo);
+        #(200.0);
+        rst_n = 1'b1;
+      end
+    join
+    wait_cycles(10);
+    written[ADDR_FRAME_SYMBOLS] = 16'd256;
+    expect_reg(ADDR_MATCH_THRESHOLD, 16'd28, "MATCH_THRESHOLD written during reset");
+    expect_reg(ADDR_FRAME_SYMBOLS, 16'd256, "FRAME_SYMBOLS after reset");
+
+    // Read after write, field widths, wide values, unlisted and RO addresses
+    for (int i = 0; i < 4; i++) begin
+      value = 16'(random.below(65536));
+      reg_write(ADDR_NCO_RATE + i % 3, value);
+      expect_reg(ADDR_NCO_RATE + i % 3, value, "NCO_RATE word read after write");
+    end
+    reg_write(ADDR_GUARD_SLOTS, 16'hFFFF);
+    expect_reg(ADDR_GUARD_SLOTS, 16'h003F, "GUARD_SLOTS field width");
+    reg_write(ADDR_LOOP_SHIFTS, 16'hFFFF);
+    expect_reg(ADDR_LOOP_SHIFTS, 16'h1F1F, "LOOP_SHIFTS field widths");
+    reg_write(ADDR_WINDOW_START + 3, 16'hFFFF);
+    expect_reg(ADDR_WINDOW_START + 3, 16'h0FFF, "WINDOW_START top word");
+    reg_write(ADDR_SEARCH_LAG, 16'hFFFF);
+    expect_reg(ADDR_SEARCH_LAG, 16'h0FFF, "SEARCH_LAG field width");
+    reg_write(ADDR_CHIP_ID, 16'h0000);
+    expect_reg(ADDR_CHIP_ID, CHIP_ID, "CHIP_ID after a write");
+    reg_write(7'h7F, 16'hFFFF);
+    expect_reg(7'h7F, 16'h0000, "unlisted address");
+    expect_reg(ADDR_COMMAND, 16'h0000, "COMMAND");
+    expect_reg(ADDR_PHOTONS, 16'h0000, "PHOTONS after reset");
+
+    // A frame cut by spi_csn, a read cut short, and a write frame with
+    // bits past the 24th
+    u_spi.transfer({8'd0, 1'b0, 7'(ADDR_BIN_SHIFT), 16'h0015}, 14, echo);
+    expect_reg(ADDR_BIN_SHIFT, 16'd12, "BIN_SHIFT after a cut frame");
+    u_spi.transfer({1'b1, 7'(ADDR_CHIP_ID), 24'd0}, 20, echo);
+    u_spi.transfer({1'b0, 7'(ADDR_HIST_MARKERS), 16'h0123, 8'hA5}, 32, echo);
+    expect_reg(ADDR_HIST_MARKERS, 16'h0123, "HIST_MARKERS from a 32-bit write frame");
+
+    // Core soft reset: settings kept, status cleared, the first write after applied
+    enable_intake();
+    calibrate();
+    for (int i = 0; i < 20; i++)
+      u_events.offer(u_events.tick + 4 + i, 16'(random.below(4096)));
+    wait_cycles(60);
+    expect_reg(ADDR_PHOTONS, 16'd21, "PHOTONS before the core reset");
+    command(COMMAND_CORE_SOFT_RESET);
+    reg_write(ADDR_SEARCH_LAG, 16'h0321);
+    expect_reg(ADDR_SEARCH_LAG, 16'h0321, "the first write after a core reset");
+    expect_reg(ADDR_HIST_MARKERS, 16'h0123, "HIST_MARKERS kept through a core reset");
+    expect_reg(ADDR_PHOTONS, 16'd0, "PHOTONS after a core reset");
+    expect_reg(ADDR_CTRL, 16'h0001, "CTRL kept through a core reset");
+
+    // Event-domain reset: the first write after it applied
+    reg_write(ADDR_CTRL, 16'h0101);
+    reg_write(ADDR_FRAME_SYMBOLS, 16'd300);
+    reg_read(ADDR_FLAGS, word);
+    if (word[FLAG_TIMELINE_VALID] !== 1'b0)
+      fail($sformatf("FLAGS 0x%04h in an event-domain reset", word));
+    reg_write(ADDR_CTRL, 16'h0001);
+    reg_write(ADDR_BIN_SHIFT, 16'd13);
+    expect_reg(ADDR_BIN_SHIFT, 16'd13, "the first write after an event-domain reset");
+    expect_reg(ADDR_FRAME_SYMBOLS, 16'd300, "a write during an event-domain reset");
+    wait_timeline();
+
+    // rst_n pulse in continuous traffic, a read in the first cycle after
+    for (int i = 0; i < 400; i++)
+      u_events.offer(u_events.tick + 4 + i, 16'(random.below(4096)));
+    wait_cycles(150);
+    @(negedge core_clk);
+    rst_n = 1'b0;
+    wait_cycles(3);
+    @(negedge core_clk);
+    rst_n = 1'b1;
+    @(posedge core_clk);
+    u_spi.read(7'(ADDR_CHIP_ID), echo);
+    if (echo[16] !== 1'b1 || echo[15:0] !== CHIP_ID)
+      fail($sformatf("read of CHIP_ID in the first cycle after rst_n: 0x%08h", echo));
+    begin
+      logic [15:0] image[int];
+      current = reset_settings();
+      settings_image(current, image);
+      written = image;
+    end
+    expect_reg(ADDR_CTRL, 16'h0000, "CTRL after an rst_n pulse");
+    expect_reg(ADDR_BIN_SHIFT, 16'd12, "BIN_SHIFT after an rst_n pulse");
+    while (u_events.pending() != 0)
+      @(posedge core_clk);
+    wait_cycles(40);
+    expect_reg(ADDR_PHOTONS, 16'd0, "PHOTONS with the intake off after rst_n");
+    reg_read(ADDR_EVENTS_DISCARDED, word);
+    if (word == 0)
+      fail("no event discarded with the intake off after rst_n");
+    $display("spi_cases: %0d events discarded after the rst_n pulse", word);
+  endtask
+
+  // timeline_slip: evt_clk stops for 300 ticks in mid-search and restarts
+  task automatic test_timeline_slip();
+    random_source random;
+    settings_t s;
+    traffic plan;
+    segment earlier;
+    segment seg;
+    u64 ends[$];
+    u64 slip_at;
+    longint stopped;
+    int offset;
+    int after[5];
+    logic [15:0] word;
+    status_t expected;
+
+    random = new(64'h5119);
+    offset = 1;
+    power_up();
+    enable_intake();
+    calibrate();
+
+    s = ranging(random, 4.0, 65);
+    s.bin_shift = 16;
+    s.window_start = (u64'(0) - make_epoch(8192, 0)) & MASK_60;
+    s.nco_load_tick = load_tick_after(s, 2, 400);
+
+    // Traffic pauses 20 ticks before the stop, so the FIFO is empty when
+    // evt_clk stops in the fifth search
+    plan = new;
+    earlier = new("before the slip", s, 8);
+    earlier.first_tick = now();
+    frame_ends(earlier, 5, 65, ends);
+    far_end(plan, earlier, offset, ends, ends[$] + 8, 80, random);
+    echo_markers(plan, earlier, offset, ends, 130, 3, random);
+    slip_at = received_tick(earlier, ends[$], offset) + 200;
+    fill(plan, earlier, offset, now() + 20, slip_at - 20, random);
+    earlier.last_tick = slip_at;
+    earlier.predict(plan);
+    expect_segment(earlier);
+    offer(plan);
+    load_and_start(s);
+    wait_tick(slip_at);
+
+    evt_running = 0;
+    #(3.0 * evt_period);
+    stopped = u_events.tick;
+    for (int i = 2; i <= 1500; i++)
+      u_events.offer(stopped + i, 16'(random.below(4096)));
+    #(300.0 * evt_period);
+    evt_running = 1;
+
+    // Photons run on from the first edge after the restart, so those
+    // discarded before the timeline is valid give the first tick
+    while (u_events.pending() != 0)
+      @(posedge core_clk);
+    wait_cycles(40);
+    reg_read(ADDR_FLAGS, word);
+    if (word[FLAG_TIMELINE_VALID] !== 1'b1 || word[FLAG_TIMELINE_SLIP] !== 1'b1 || word[FLAG_NCO_RUNNING] !== 1'b0)
+      fail($sformatf("FLAGS 0x%04h after the slip", word));
+    expect_reg(ADDR_SLIP_COUNT, 16'd1, "SLIP_COUNT");
+    read_accepted(after[0], after[1], after[2], after[3], after[4]);
+    expect_wide(ADDR_FIRST_TICK, 3, u64'(stopped + 2 + after[3] + tick_offset), "FIRST_TICK after the slip");
+    if (after[0] + after[1] + after[2] + after[3] + after[4] != int'(u_events.offered))
+      fail($sformatf("%0d offered, but %0d photons, %0d markers, %0d errors, %0d discarded, %0d held",
+                     u_events.offered, after[0], after[1], after[2], after[3], after[4]));
+    $display("timeline_slip: %0d discarded after the restart", after[3]);
+    reg_write(ADDR_FLAGS, 16'(1 << FLAG_TIMELINE_SLIP));
+    reg_read(ADDR_FLAGS, word);
+    if (word[FLAG_TIMELINE_SLIP] !== 1'b0)
+      fail($sformatf("FLAGS 0x%04h after clearing timeline_slip", word));
+
+    // A fresh timeline: the schedule and histograms hold nothing from before
+    plan = new;
+    s.nco_load_tick = load_tick_after(s, 2, 400);
+    seg = new("after the slip", s, 8);
+    seg.first_tick = now();
+    frame_ends(seg, 9, 65, ends);
+    far_end(plan, seg, offset, ends, ends[$] + 8, 80, random);
+    echo_markers(plan, seg, offset, ends, 130, 3, random);
+    seg.last_tick = epoch_coarse(seg.nco.boundary_epoch(ends[$] + 10));
+    seg.predict(plan);
+    expect_segment(seg);
+    offer(plan);
+    load_and_start(s);
+    wait_tick(seg.last_tick);
+    drain(3000);
+    summary(earlier);
+    summary(seg);
+
+    expected = status_of(seg);
+    expected.photons -= after[3];
+    expected.discarded = after[3];
+    expected.detections = earlier.detections() + seg.detections();
+    check_status(expected, seg);
+    expect_reg(ADDR_SLIP_COUNT, 16'd1, "SLIP_COUNT at the end");
+  endtask
