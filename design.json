@@ -83,13 +83,30 @@
     "top": "owyhee_tb",
     "files": [
       "model/rtr_model_pkg.sv",
+      "tb/owyhee_tb_pkg.sv",
+      "tb/event_driver.sv",
+      "tb/spi_master.sv",
+      "tb/result_monitor.sv",
       "tb/owyhee_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "."
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
+      "+test=smoke",
+      "+test=workload",
+      "+test=search_run42",
+      "+test=search_window_all",
+      "+test=search_buffer",
+      "+test=low_rate_dark",
+      "+test=demap_fast",
+      "+test=sweep",
+      "+test=evt_reset",
+      "+test=core_reset",
+      "+test=spi_cases",
+      "+test=timeline_slip"
     ]
   },
   "spec": "doc/interface.rst",
