@@ -11,7 +11,7 @@ include tests/scan/scan.mk
 include scripts/power/power.mk
 include tests/unit/unit.mk
 
-.PHONY: help test ci bench mutants early check-floorplan signoff clean
+.PHONY: help test ci bench mutants early check-floorplan xcheck signoff clean
 
 help:
 	@echo "make test        checks run in CI: lock, design, bench, mutants, flow to placement, equivalence, early sign-off, floorplan check"
@@ -30,6 +30,10 @@ early: place
 
 check-floorplan: place
 	$(FLOORPLAN_CHECK)
+
+# Four-state simulation from reset: no control output unknown
+xcheck:
+	tools/xcheck.sh
 
 test ci: mutants ci-flow early check-floorplan
 
