@@ -30,7 +30,7 @@ source [file join [file dirname [info script]] owyhee_rtr_common.sdc]
 # Chain k shifts in on evt_data[k] and out on res_data[k], and belongs to
 # group k/2. Its pins are timed on that group's clock.
 for {set group 0} {$group < 4} {incr group} {
-  set origin [at_mean_arrival scan_clk$group]
+  set origin [list -clock scan_clk$group]
   set first [expr {2 * $group}]
   set second [expr {2 * $group + 1}]
   set scan_in [get_ports [list "evt_data\[$first\]" "evt_data\[$second\]"]]
@@ -45,7 +45,7 @@ for {set group 0} {$group < 4} {incr group} {
 # The event and SPI pins are timed on group 0 and the rest of the result port
 # on group 3. Their launching and capturing registers may sit in any group,
 # which this mode covers by timing the groups in phase.
-set group0_origin [at_mean_arrival scan_clk0]
+set group0_origin [list -clock scan_clk0]
 set group0_inputs [get_ports {evt_data[8] evt_data[9] evt_data[10] evt_data[11] evt_data[12] evt_data[13] evt_data[14] evt_data[15] evt_valid spi_csn spi_mosi}]
 set_input_delay {*}$group0_origin -max 16.0 $group0_inputs
 set_input_delay {*}$group0_origin -min 0.0 $group0_inputs
@@ -53,7 +53,7 @@ set_input_delay {*}$group0_origin -min 0.0 $group0_inputs
 set_output_delay {*}$group0_origin -max 16.0 [get_ports spi_miso]
 set_output_delay {*}$group0_origin -min 0.0 [get_ports spi_miso]
 
-set group3_origin [at_mean_arrival scan_clk3]
+set group3_origin [list -clock scan_clk3]
 set group3_outputs [get_ports {res_data[8] res_data[9] res_data[10] res_data[11] res_data[12] res_data[13] res_data[14] res_data[15] res_valid}]
 set_output_delay {*}$group3_origin -max 16.0 $group3_outputs
 set_output_delay {*}$group3_origin -min 0.0 $group3_outputs

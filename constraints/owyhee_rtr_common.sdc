@@ -21,6 +21,6 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 # Design rules
 set_max_fanout 8 [current_design]
 
-# Port budgets count from the mean clock arrival at the port registers once the
-# tree is built, so the same file serves before and after clock tree synthesis.
-source /opt/signoff/sdc.tcl
+# Port budgets count from the clock's edge at its pad, because the board sees
+# the pins. The tree's insertion delay then shows as hold margin that the
+# inputs must make up with delay cells.

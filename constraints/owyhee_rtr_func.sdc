@@ -25,7 +25,7 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] owyhee_rtr_common.sdc]
 
 # Event port
-set evt_origin [at_mean_arrival evt_clk]
+set evt_origin [list -clock evt_clk]
 set evt_inputs [get_ports {evt_data[*] evt_valid}]
 set_input_delay {*}$evt_origin -max 4.5 $evt_inputs
 set_input_delay {*}$evt_origin -min 0.0 $evt_inputs
@@ -42,7 +42,7 @@ set_output_delay -clock res_clk -min 0.0 $res_outputs
 # The master changes spi_mosi and spi_csn after the falling edge and we sample
 # them on the rising one. spi_miso leaves on our falling edge and the master
 # samples it on the next rising edge.
-set spi_origin [at_mean_arrival spi_sclk]
+set spi_origin [list -clock spi_sclk]
 set spi_inputs [get_ports {spi_mosi spi_csn}]
 set_input_delay {*}$spi_origin -clock_fall -max 20.0 $spi_inputs
 set_input_delay {*}$spi_origin -clock_fall -min 0.0 $spi_inputs
