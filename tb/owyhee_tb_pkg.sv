@@ -137,7 +137,7 @@ package owyhee_tb_pkg;
 
   // Rate and symbol period for a symbol of the given length in ticks
   function automatic u64 rate_for(real ticks_per_symbol);
-    return u64'(4294967296.0 / ticks_per_symbol + 0.5);
+    return u64'(4294967296.0 / ticks_per_symbol);
   endfunction
 
   function automatic u64 period_for(u64 rate);

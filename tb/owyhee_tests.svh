@@ -243,6 +243,7 @@
     u64 ends[$];
     u64 block[$];
     u64 block_first;
+    u64 tick;
     u64 received[2];
     int offset;
     bit placed;
@@ -298,8 +299,22 @@
     foreach (block[i])
       plan.tx_marker(epoch_coarse(block[i]), epoch_fine(block[i]));
     far_end(plan, seg, offset, ends, ends[$] + 8, 80, random);
+
+    // 140 writes in the fourth search, which does not stall: all but four
+    // steal a cycle, which takes SCHED_OVERFLOWS past 128
+    tick = epoch_coarse(seg.nco.boundary_epoch(ends[3] + 2)) + 100;
+    for (int i = 0; i < 140; i++) begin
+      tick = plan.free_after(tick);
+      plan.tx_marker(tick, random.below(4096));
+      tick++;
+    end
+
     seg.last_tick = epoch_coarse(seg.nco.boundary_epoch(ends[$] + 10));
     seg.predict(plan);
+    if (seg.overflows != 136 || seg.searches[3].stalls != 0) begin
+      $display("ERROR plan search_run42: %0d overflows planned", seg.overflows);
+      plan_errors++;
+    end
     expect_segment(seg);
     offer(plan);
 
@@ -482,9 +497,14 @@
     enable_intake();
     calibrate();
 
+    // Searches run against a window far from every entry, which must find
+    // nothing however many entries the schedule holds
     s = current;
     s.acq_enable = 1;
+    s.range_enable = 1;
     s.result_enable = 1;
+    s.bin_shift = 28;
+    s.window_start = (u64'(0) - (u64'(1) << 44) - (u64'(1) << 37)) & MASK_60;
     s.guard_slots = 8;
     s.frame_symbols = 64;
     s.marker_pattern = random_pattern(random, 16);
@@ -498,6 +518,8 @@
     seg = new("low_rate_dark", s, 8);
     seg.first_tick = now();
     frame_ends(seg, 6, 64, ends);
+    for (int i = 0; i < 60; i++)
+      plan.tx_marker(now() + 20 + u64'(i), random.below(4096));
 
     // Up to four missing symbols still detect, five do not, and two photons
     // in one symbol count as an erasure
@@ -539,18 +561,73 @@
 
     seg.last_tick = epoch_coarse(seg.nco.boundary_epoch(ends[$] + 10));
     seg.predict(plan);
+    if (seg.detections() != 5) begin
+      $display("ERROR plan low_rate_dark: %0d detections planned", seg.detections());
+      plan_errors++;
+    end
+    foreach (seg.searches[i])
+      if (seg.searches[i].hits != 0) begin
+        $display("ERROR plan low_rate_dark: search %0d has %0d hits", i, seg.searches[i].hits);
+        plan_errors++;
+      end
+
+    // Results are switched off before the last marker, which still counts
+    void'(seg.marker_packets.pop_back());
     expect_segment(seg);
     offer(plan);
     $display("low_rate_dark: widest gap %0d ticks, %0d markers sent", widest, ends.size());
 
     load_and_start(s);
+
+    // The low word of LAST_MARKER_EPOCH is read just before the second
+    // detection, and the snapshot it takes holds the other words after it
+    wait_tick(seg.detect_lo[1] - 200);
+    expect_wide(ADDR_LAST_MARKER_EPOCH, 4, seg.bank.markers[0].epoch, "LAST_MARKER_EPOCH across a detection");
+
+    wait_marker(marker_ids - 2, 4000);
+    s.result_enable = 0;
+    apply(s);
+    if (now() + 60 > seg.detect_lo[4])
+      fail("results were switched off too late for the last marker");
+
     wait_tick(seg.last_tick);
     drain(2000);
     summary(seg);
     check_status(status_of(seg), seg);
   endtask
 
-  // demap_fast: one symbol per tick, a photon in nearly every tick
+  // A photon two phase units short of the end of its slot, at one symbol
+  // per tick with 16 slots, so that the demapper's arithmetic must be exact
+  // to file it. Returns 0 when the tick is taken.
+  function automatic bit place_slot_end(traffic plan, segment seg, u64 lane_symbol, int offset, int value,
+                                        random_source random);
+    u64 symbol;
+    u64 epoch;
+    u64 count;
+    int slot;
+    int found;
+    int error;
+    bit data_slot;
+    symbol = lane_symbol;
+    slot = value + offset;
+    if (slot >= DATA_SLOTS) begin
+      symbol++;
+      slot -= DATA_SLOTS;
+    end
+    epoch = make_epoch(seg.nco.load_tick + symbol - (seg.nco.phase_init >> 32), 256 * slot);
+    if (plan.busy(epoch_coarse(epoch)))
+      return 0;
+    void'(seg.nco.demap(epoch, count, found, error, data_slot));
+    if (count != symbol || found != slot) begin
+      $display("ERROR plan demap_fast: photon for symbol %0d slot %0d demaps to %0d, %0d", symbol, slot, count, found);
+      plan_errors++;
+    end
+    plan.photon(epoch, random.below(4));
+    return 1;
+  endfunction
+
+  // demap_fast: one symbol per tick, a photon in nearly every tick, each at
+  // the very end of its slot
   task automatic test_demap_fast();
     random_source random;
     settings_t s;
@@ -575,6 +652,7 @@
     s.frame_symbols = 64;
     s.nco_rate = rate_for(1.0);
     s.symbol_period = period_for(s.nco_rate);
+    s.nco_phase = (u64'(5) << 32) | ((u64'(1) << 28) - 2);
 
     // Values past 12 move a photon into the next tick, which then loses its
     // own, so the marker keeps three of them
@@ -594,16 +672,22 @@
     seg.first_tick = now();
     frame_ends(seg, 40, 64, ends);
     foreach (ends[k])
-      void'(place_marker(plan, seg.nco, ends[k], offset, s.marker_pattern, '0, random));
+      for (int j = 0; j < MARKER_SYMBOLS; j++)
+        void'(place_slot_end(plan, seg, ends[k] - MARKER_SYMBOLS + 1 + u64'(j), offset,
+                             int'(s.marker_pattern[4*j +: 4]), random));
     for (u64 symbol = seg.nco.first_strobe() + 2; symbol <= ends[$] + 8; symbol++)
       if (!in_marker(symbol, ends))
-        void'(place_symbol(plan, seg.nco, symbol, offset, random.below(13), random.below(4)));
+        void'(place_slot_end(plan, seg, symbol, offset, random.below(13), random));
     last = epoch_coarse(seg.nco.boundary_epoch(ends[$] + 10));
     for (u64 tick = s.nco_load_tick; tick <= last; tick++)
       if (!plan.busy(tick))
         plan.tdc_error(tick, random.below(4096), random.below(2));
     seg.last_tick = last;
     seg.predict(plan);
+    if (seg.detections() != ends.size()) begin
+      $display("ERROR plan demap_fast: %0d of %0d markers detected", seg.detections(), ends.size());
+      plan_errors++;
+    end
     expect_segment(seg);
     offer(plan);
 
@@ -1009,6 +1093,19 @@
     expected.discarded = after[3];
     expected.held = after[4];
     check_status(expected, seg);
+
+    // Seven more resets in traffic take EVENTS_HELD past 128, each holding
+    // within two of the first
+    for (int i = 0; i < 2400; i++)
+      u_events.offer(u_events.tick + 4 + i, 16'(random.below(4096)));
+    wait_cycles(100);
+    for (int i = 0; i < 7; i++)
+      command(COMMAND_CORE_SOFT_RESET);
+    while (u_events.pending() != 0)
+      @(posedge core_clk);
+    reg_read(ADDR_EVENTS_HELD, word);
+    if (int'(word) < after[4] + 7 * (after[4] - held - 2) || int'(word) > after[4] + 7 * (after[4] - held + 2))
+      fail($sformatf("EVENTS_HELD reads %0d after seven more resets, each holding about %0d", word, after[4] - held));
   endtask
 
   // spi_cases: frames around resets, read after write, cut frames
@@ -1073,6 +1170,9 @@
     expect_reg(ADDR_WINDOW_START + 3, 16'h0FFF, "WINDOW_START top word");
     reg_write(ADDR_SEARCH_LAG, 16'hFFFF);
     expect_reg(ADDR_SEARCH_LAG, 16'h0FFF, "SEARCH_LAG field width");
+    reg_write(ADDR_FRAME_SYMBOLS, 16'h1111);
+    expect_reg(ADDR_BIN_SHIFT, 16'd12, "BIN_SHIFT read after a write elsewhere");
+    expect_reg(ADDR_BIN_SHIFT, 16'd12, "BIN_SHIFT read twice");
     reg_write(ADDR_CHIP_ID, 16'h0000);
     expect_reg(ADDR_CHIP_ID, CHIP_ID, "CHIP_ID after a write");
     reg_write(7'h7F, 16'hFFFF);
