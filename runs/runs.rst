@@ -1,0 +1,56 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner
+(1.08 V, 125 C) in the functional mode unless the row says otherwise, and
+hold at the fast corner. Area is the cell count after synthesis and the
+utilisation of the core by cells and SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - 1, first synthesis (``r01_first_synthesis.rst``)
+     - ``d5f2643``, 16 lanes, correlator in progress
+     - placement
+     - -0.405, ideal clocks
+     - -0.405
+     - not timed
+     - 6 tracks
+     - not run
+     - 49,184 cells, 49.5%
+   * - 2, CI flow from a clean clone (``r02_placement.rst``)
+     - ``aa56dde`` and the stitcher of ``1ff6ed7``, 8 lanes
+     - placement
+     - -0.329, ideal clocks
+     - -0.923
+     - not timed
+     - 0
+     - not run
+     - 44,054 cells, 49.4%
+   * - 3, trial route and whole sign-off (``r03_trial_signoff.rst``)
+     - working tree of 20:47, netlist of 18:12 (8 lanes)
+     - GDS with fill and seal ring
+     - RUN3_WNS
+     - RUN3_TNS
+     - RUN3_HOLD
+     - 0
+     - RUN3_DRC
+     - RUN3_AREA
+   * - 4, CI from a clean clone
+     - ``e488900``
+     - placement
+     - as run 2
+     - as run 2
+     - not timed
+     - 0
+     - not run
+     - as run 2
