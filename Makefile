@@ -7,6 +7,7 @@ BUILD := build
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/route.mk
 include tests/scan/scan.mk
 include scripts/power/power.mk
 include tests/unit/unit.mk
@@ -36,6 +37,11 @@ xcheck:
 	tools/xcheck.sh
 
 test ci: mutants ci-flow early check-floorplan
+
+# Every level from a clean checkout to GDS, then the whole sign-off run and
+# the project's own checks
+signoff: gds clock-check scan-sim xcheck ir-func ir-shift ir-maps
+	signoff run $(CONFIG)
 
 clean:
 	rm -rf $(BUILD)/*
