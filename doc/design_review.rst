@@ -7,7 +7,7 @@ across boundaries and corners, the clock and power plans, and the design's
 own hazards. Only faults that could be shown with a failing case were
 kept. Findings are grouped as ordinary operation (O), limits, errors and
 mode changes (L), and budgets (B). The fixes are part of the plan and of
-``doc/interface.rst``, and the testbench runs are named by their ``+test``
+*Owyhee-RTR interface*, and the testbench runs are named by their ``+test``
 value.
 
 .. list-table::
@@ -137,7 +137,7 @@ Second review of the plan
 
 A second review worked the interface rules through the correlator, the
 NCO, the SPI slave and the intake. Each case is now settled in
-``doc/interface.rst`` and in the reference model.
+*Owyhee-RTR interface* and in the reference model.
 
 .. list-table::
    :header-rows: 1

@@ -10,7 +10,7 @@ received marker against the schedule of transmit markers, and reports
 round-trip range, delay rate and clock offset on a 16-bit result port. It
 is one flat IHP SG13G2 chip at 100 MHz, about 31,000 cells, six SRAMs and a
 68-pad ring. Everything seen at the pins and registers is specified in
-``doc/interface.rst``, and this plan explains how we build it.
+*Owyhee-RTR interface*, and this plan explains how we build it.
 
 Data flow
 ---------
@@ -37,7 +37,7 @@ Units
 -----
 
 The rules below are the ones the RTL must follow beyond the port behaviour
-in ``doc/interface.rst``. Every SRAM output goes straight into a register
+in *Owyhee-RTR interface*. Every SRAM output goes straight into a register
 at the macro's pins, and every SRAM input comes from a register.
 
 evt_intake
