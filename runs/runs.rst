@@ -39,13 +39,13 @@ utilisation of the core by cells and SRAMs.
    * - 3, trial route and whole sign-off (``r03_trial_signoff.rst``)
      - working tree of 20:47, netlist of 18:12 (8 lanes)
      - GDS with fill and seal ring
-     - RUN3_WNS
-     - RUN3_TNS
-     - RUN3_HOLD
+     - +0.292
      - 0
-     - RUN3_DRC
-     - RUN3_AREA
-   * - 4, CI from a clean clone
+     - -0.031 (flow), none in sign-off
+     - 0
+     - not finished
+     - trial netlist, 3.79% hold buffers
+   * - 4, CI from a clean clone and scan simulation (``r04_ci_scan.rst``)
      - ``e488900``
      - placement
      - as run 2
