@@ -485,7 +485,8 @@
     u64 previous;
     u64 widest;
     u64 tick;
-    logic [31:0] skip[6];
+    logic [31:0] skip[9];
+    int base;
     int offset;
     int value;
     int extra;
@@ -498,11 +499,13 @@
     calibrate();
 
     // Searches run against a window far from every entry, which must find
-    // nothing however many entries the schedule holds
+    // nothing however many entries the schedule holds, and the readout after
+    // eight of them gives an empty range
     s = current;
     s.acq_enable = 1;
     s.range_enable = 1;
     s.result_enable = 1;
+    s.hist_markers = 8;
     s.bin_shift = 28;
     s.window_start = (u64'(0) - (u64'(1) << 44) - (u64'(1) << 37)) & MASK_60;
     s.guard_slots = 8;
@@ -517,8 +520,8 @@
 
     seg = new("low_rate_dark", s, 8);
     seg.first_tick = now();
-    frame_ends(seg, 6, 64, ends);
-    for (int i = 0; i < 60; i++)
+    frame_ends(seg, 9, 64, ends);
+    for (int i = 0; i < 200; i++)
       plan.tx_marker(now() + 20 + u64'(i), random.below(4096));
 
     // Up to four missing symbols still detect, five do not, and two photons
@@ -529,6 +532,9 @@
     skip[3] = (32'd1 << 5) | (32'd1 << 6) | (32'd1 << 30);
     skip[4] = '0;
     skip[5] = (32'd1 << 12) | (32'd1 << 13);
+    skip[6] = (32'd1 << 1);
+    skip[7] = '0;
+    skip[8] = (32'd1 << 27);
     foreach (ends[k])
       void'(place_marker(plan, seg.nco, ends[k], offset, s.marker_pattern, skip[k], random));
     value = int'(s.marker_pattern[4*20 +: 4]);
@@ -561,7 +567,7 @@
 
     seg.last_tick = epoch_coarse(seg.nco.boundary_epoch(ends[$] + 10));
     seg.predict(plan);
-    if (seg.detections() != 5) begin
+    if (seg.detections() != 8 || seg.range_packets.size() != 1) begin
       $display("ERROR plan low_rate_dark: %0d detections planned", seg.detections());
       plan_errors++;
     end
@@ -571,8 +577,9 @@
         plan_errors++;
       end
 
-    // Results are switched off before the last marker, which still counts
-    void'(seg.marker_packets.pop_back());
+    // Results are off around the fifth detection, which still counts
+    seg.marker_packets.delete(4);
+    base = marker_ids;
     expect_segment(seg);
     offer(plan);
     $display("low_rate_dark: widest gap %0d ticks, %0d markers sent", widest, ends.size());
@@ -584,11 +591,16 @@
     wait_tick(seg.detect_lo[1] - 200);
     expect_wide(ADDR_LAST_MARKER_EPOCH, 4, seg.bank.markers[0].epoch, "LAST_MARKER_EPOCH across a detection");
 
-    wait_marker(marker_ids - 2, 4000);
+    wait_marker(base + 3, 4000);
     s.result_enable = 0;
     apply(s);
     if (now() + 60 > seg.detect_lo[4])
-      fail("results were switched off too late for the last marker");
+      fail("results were switched off too late for the fifth marker");
+    wait_tick(seg.detect_hi[4] + PACKET_SLACK);
+    s.result_enable = 1;
+    apply(s);
+    if (now() + 60 > seg.detect_lo[5])
+      fail("results were switched on too late for the sixth marker");
 
     wait_tick(seg.last_tick);
     drain(2000);
