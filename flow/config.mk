@@ -52,10 +52,9 @@ export SCAN_CHAIN_REPORT = $(WORK_HOME)/reports/chains.txt
 # Clock tree
 # The test clock muxes move to the core centre and get buffered trunks from
 # the clock pads before the tree is built below them. Liberty's fanout limit
-# of 8 binds the tree's leaves too, and without a bound on skew the tree
-# builder spends skew on timing.
+# of 8 binds the tree's leaves too.
 export PRE_CTS_TCL = $(FLOW_SRC)/cts_trunks.tcl
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3
+export CTS_CLUSTER_SIZE = 8
 export POST_CTS_TCL = $(FLOW_SRC)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # test_mode selects each clock ahead of the port delays' reference pins, which

@@ -31,6 +31,12 @@ if { [string match *.odb $::env(CLOCK_DESIGN)] } {
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
+
+# The tree is measured on its nominal delays, without the SDC's derates, by
+# the late arrival. The early one can count from the clock's first edge
+# where a generated clock takes it as its source.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
 source $platform/setRC.tcl
 if { ![string match *.odb $::env(CLOCK_DESIGN)] } {
   define_process_corner -ext_model_index 0 X
@@ -96,14 +102,13 @@ proc root_mux { net } {
 }
 
 # Arrival of a register's active edge, and the edge of its clock at the pad
-# The midpoint of early and late arrival takes the derates out.
 proc insertion { pin clock } {
   with_output_to_variable text [list report_arrival -digits 4 $pin]
   set clock_name [get_name $clock]
   foreach line [split $text \n] {
     if { [regexp "^\\($clock_name (\\^|v)\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $line -> edge early late] } {
       set edge_time [sta::time_sta_ui [lindex [$clock waveform] [expr {$edge eq "^" ? 0 : 1}]]]
-      return [list [expr {($early + $late) / 2.0 - $edge_time}] [expr {$edge eq "^" ? "rise" : "fall"}]]
+      return [list [expr {$late - $edge_time}] [expr {$edge eq "^" ? "rise" : "fall"}]]
     }
   }
   return ""
@@ -112,7 +117,7 @@ proc insertion { pin clock } {
 proc port_arrival { port clock } {
   with_output_to_variable text [list report_arrival -digits 4 $port]
   if { [regexp "\\([get_name $clock] \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late] } {
-    return [expr {($early + $late) / 2.0 - [sta::time_sta_ui [lindex [$clock waveform] 0]]}]
+    return [expr {$late - [sta::time_sta_ui [lindex [$clock waveform] 0]]}]
   }
   return 0.0
 }
@@ -149,15 +154,15 @@ foreach clock $clocks {
       if { [regexp "\\([get_name $clock] \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late] } {
         set edge_time [sta::time_sta_ui [lindex [$clock waveform] 0]]
         lappend trunks [format "%-10s %-4s %5s %8.3f" [get_name $clock] $domain $group \
-                          [expr {($early + $late) / 2.0 - $edge_time - $pad_time}]]
+                          [expr {$late - $edge_time - $pad_time}]]
       }
     }
   }
 
   foreach pin [all_registers -clock [get_name $clock] -edge_triggered -clock_pins] {
-    set inst [$block findInst [get_name [get_property $pin instance]]]
+    set inst [$block findInst [get_full_name [$pin instance]]]
     if { $inst eq "NULL" } {
-      set inst [$block findInst [string map {[ \\[ ] \\]} [get_name [get_property $pin instance]]]]
+      set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [$pin instance]]]]
     }
     if { [[$inst getMaster] getType] eq "BLOCK" } {
       continue

@@ -9,10 +9,40 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] cts_modes.tcl]
 
 # Extracted parasitics
+# The extraction also counts the pin metal of a net that has no wire, which
+# gives each pad net about 1.85 pF where sign-off sees none, and hides hold
+# misses at the inputs. Such nets are taken out of the parasitics.
 proc extract_for_timing { } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/6_0_eco.spef
-  read_spef $::env(RESULTS_DIR)/6_0_eco.spef
+  set spef $::env(RESULTS_DIR)/6_0_eco.spef
+  write_spef $spef
+  set unwired {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getWire] eq "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set unwired [string map {\\ ""} [$net getName]] 1
+    }
+  }
+  set in [open $spef r]
+  set out [open $spef.wired w]
+  set names {}
+  set skip 0
+  while { [gets $in line] >= 0 } {
+    if { [regexp {^(\*\d+) (\S+)$} $line -> index name] } {
+      dict set names $index $name
+    } elseif { [regexp {^\*D_NET (\S+) } $line -> index] } {
+      set name [expr {[dict exists $names $index] ? [dict get $names $index] : $index}]
+      set skip [dict exists $unwired [string map {\\ ""} $name]]
+    }
+    if { !$skip } {
+      puts $out $line
+    }
+    if { [string match {\*END*} $line] } {
+      set skip 0
+    }
+  }
+  close $in
+  close $out
+  read_spef $spef.wired
 }
 define_process_corner -ext_model_index 0 X
 extract_for_timing
@@ -22,9 +52,12 @@ report_tns -min -digits 3
 # Hold repair
 # This runs with the fast corner alone, as sign-off times hold. With the slow
 # corner in the same session the fast one reads hold about 0.1 ns better.
+# The margin covers what this extraction and OpenROAD's still part by at the
+# event port, whose registers sit on two trees: after a repair to 0.05 ns,
+# evt_data[7] read 0.10 ns here and -0.001 ns in OpenROAD.
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin 0.15 -verbose
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
@@ -37,5 +70,5 @@ report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
 set_mode func
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_0_eco.sdc
