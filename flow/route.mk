@@ -1,7 +1,8 @@
 # Clock tree, routing, ECO and GDS, after the placement of flow.mk
 
 MODE_SDC = $(abspath constraints/owyhee_rtr_$(1).sdc)
-ROUTE_ORFS = $(ORFS) FLOW_SHIFT_SDC=$(call MODE_SDC,shift) FLOW_CAPTURE_SDC=$(call MODE_SDC,capture)
+ROUTE_ORFS = $(ORFS) $(ROUTER_FLOW_VARS) FLOW_SHIFT_SDC=$(call MODE_SDC,shift) \
+	FLOW_CAPTURE_SDC=$(call MODE_SDC,capture)
 
 CTS_SCRIPTS := $(addprefix flow/,cts_trunks.tcl cts_post.tcl cts_modes.tcl)
 ROUTE_SCRIPTS := flow/route_layers.tcl flow/cts_modes.tcl
@@ -62,16 +63,21 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 $(FLOW_REPORTS)/route_timing.txt: $(FLOW_RESULTS)/5_route.odb flow/route_report.tcl
 	$(call stage_timing,$<,$@,global,$(RUN_ROUTER))
 
-# Last repairs on the routed database, written as the fill stage's input.
-# Hold is repaired with the fast corner alone, as sign-off times it.
-eco: $(FLOW_RESULTS)/6_1_fill.odb
+# Last repairs on the routed database. Hold is repaired with the fast corner
+# alone, as sign-off times it.
+eco: $(FLOW_RESULTS)/6_0_eco.odb
 
-$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl
-	$(ROUTE_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
-	  CORNERS=fast ECO_HOLD_MARGIN=0.05
+$(FLOW_RESULTS)/6_0_eco.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco CORNERS=fast
+
+# Metal fill in the database, so that the router's wires and the cells'
+# obstructions keep it clear; Activ and GatPoly are filled in the GDS.
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_0_eco.odb flow/fill.tcl
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(abspath flow/fill.tcl) RUN_LOG_NAME_STEM=6_1_fill
 
 # Final DEF and netlist, seal ring, merged GDS with metal fill
-gds: $(FINAL_GDS) $(FLOW_REPORTS)/final_timing.txt $(FLOW_REPORTS)/hold_share.txt
+gds: $(FINAL_GDS) $(FLOW_REPORTS)/final_timing.txt $(FLOW_REPORTS)/hold_share.txt \
+	$(FLOW_REPORTS)/routed_layout.png
 
 $(FINAL_DEF): $(FLOW_RESULTS)/6_1_fill.odb
 	$(ROUTE_ORFS) do-6_report
@@ -102,9 +108,14 @@ density: $(FINAL_GDS)
 $(FLOW_REPORTS)/final_timing.txt: $(FINAL_DEF) flow/route_report.tcl
 	$(call stage_timing,$<,$@,extracted,$(STA_TOOL))
 
-$(FLOW_REPORTS)/hold_share.txt: $(FLOW_RESULTS)/6_1_fill.odb flow/route_hold_share.tcl
+$(FLOW_REPORTS)/hold_share.txt: $(FLOW_RESULTS)/6_0_eco.odb flow/route_hold_share.tcl
 	HOLD_DB=$< HOLD_OUT=$@ $(RUN_ROUTER) flow/route_hold_share.tcl
 	cat $@
+
+$(FLOW_REPORTS)/routed_layout.png: $(FINAL_DEF) flow/route_images.tcl
+	IMAGE_DEF=$< IMAGE_DIR=$(FLOW_REPORTS) QT_QPA_PLATFORM=offscreen \
+	  IMAGE_CONGESTION=$(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN_TOP)/$(FLOW_VARIANT)/congestion_post_recover_power.rpt \
+	  openroad -no_splash -exit flow/route_images.tcl
 
 # Clock tree check on the final layout with its extracted parasitics
 clock-check: $(FINAL_DEF)
