@@ -4,7 +4,7 @@
 # one mode never costs setup in another. The functional SDC is read into a
 # mode of its own first, because the first mode named replaces the default
 # one with its constraints. Each mode gets its scenes before its SDC, so that
-# the port delays find their registers' mean arrival.
+# whatever the SDC measures on the tree sees that mode's corners.
 set ::clock_tree_built 1
 read_sdc -mode func $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

@@ -1,6 +1,4 @@
-# After the tree: balance the event and SPI trees, port budgets, timing repair
-
-set block [ord::get_db_block]
+# After the tree: balance the event and SPI trees, then repair timing in all modes
 
 proc find_instance { name } {
   set inst [[ord::get_db_block] findInst $name]
@@ -98,10 +96,9 @@ for { set group 0 } { $group < 4 } { incr group } {
 puts "Tree balance at the slow corner:"
 puts [join $report \n]
 
-# Port budgets from the built tree
-# The flow's SDC was read before the tree, so the port delays still count from
-# the clock pads. Reading ours again with the tree in place gives every port
-# delay a reference pin at the mean arrival of its registers.
+# Constraints with the tree in place, and the test modes
+# The flow wrote its copy of the SDC before the tree, so the modes' own files
+# are read again now that the tree is built.
 source [file join [file dirname [info script]] cts_modes.tcl]
 
 # Timing repair
