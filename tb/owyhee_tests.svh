@@ -411,8 +411,8 @@
     ends.push_back(ends[3] + 200);
     ends.push_back(ends[a] + 32);
     ends.push_back(ends[a] + 64);
-    ends.push_back(ends[a] + 224);
-    ends.push_back(ends[a] + 384);
+    ends.push_back(ends[a] + 170);
+    ends.push_back(ends[a] + 330);
     far_end(plan, seg, offset, ends, ends[$] + 8, 0, random);
 
     // A burst of 1,024 that no window reaches, so that every start is W - 1024
