@@ -26,10 +26,9 @@ set out [open $rules_file w]
 puts $out "{\"layers\": {[join $entries ,\n]}}"
 close $out
 
-# Fill stays inside the pad ring, 320 um from the die's edge, because metal
-# between the bond pads breaks the pads' exit rule (Pad.fR).
+# The seal ring and the bond pads take the outer 140 um of the die.
 set die [[ord::get_db_block] getDieArea]
-set inset 320.0
+set inset 140.0
 density_fill -rules $rules_file -area [list $inset $inset \
   [expr {[ord::dbu_to_microns [$die xMax]] - $inset}] [expr {[ord::dbu_to_microns [$die yMax]] - $inset}]]
 
