@@ -472,9 +472,10 @@ SPI
 The slave uses mode 0: ``spi_mosi`` is sampled on the rising edge of
 ``spi_sclk`` and ``spi_miso`` changes on the falling edge, MSB first. A
 frame starts when ``spi_csn`` falls. ``spi_csn`` must stay high for at
-least 100 ns between frames, and the first frame must start at least
-100 ns after ``rst_n`` rises, because the slave is held in reset until the
-core has seen ``spi_csn`` high (about 60 ns after the release).
+least 100 ns between frames. The first frame may start as soon as
+``rst_n`` rises. A frame that ``rst_n`` overlaps is ignored to its end, even
+where its remaining bits would form a whole frame, because the slave stays
+in reset until the core has seen ``spi_csn`` high again.
 
 =======  =====  =====================================================
 Frame    Bits   Content

@@ -21,24 +21,33 @@ module spi_regs
 
   // Slave reset
   // spi_csn high clears the slave, which needs no synchroniser because
-  // spi_sclk idles low. After rst_n the slave also waits until the core has
-  // seen spi_csn high once, so the rest of a frame cut by the reset is
-  // ignored. armed rises only while spi_csn holds the slave clear, so it
-  // never releases the slave by itself. In test modes rst_n alone resets
-  // the slave, so that scan controls it.
+  // spi_sclk idles low. A reset that overlaps a frame clears armed, so the
+  // rest of that frame is ignored until the core has seen spi_csn high. A
+  // reset while spi_csn is high leaves armed set, so the first frame after
+  // the release is received. The spi_csn synchroniser has no reset, so that
+  // armed is set during the power-on reset too. In test modes rst_n alone
+  // resets the slave, so that scan controls it.
   logic csn_seen;
   logic armed;
+  logic armed_clear_n;
   logic slave_rst_n;
 
   rtr_sync u_csn_sync (
     .clk  (clk),
-    .rst_n(regs_rst_n),
+    .rst_n(1'b1),
     .d    (spi_csn),
     .q    (csn_seen)
   );
 
-  always_ff @(posedge clk or negedge regs_rst_n) begin
-    if (!regs_rst_n)
+  rtr_test_mux u_armed_reset_mux (
+    .func_in  (rst_n | spi_csn),
+    .test_in  (rst_n),
+    .test_mode(test_mode),
+    .out      (armed_clear_n)
+  );
+
+  always_ff @(posedge clk or negedge armed_clear_n) begin
+    if (!armed_clear_n)
       armed <= 1'b0;
     else if (csn_seen)
       armed <= 1'b1;

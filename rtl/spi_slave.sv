@@ -44,8 +44,8 @@ module spi_slave (
   // Held request
   // The request registers and the toggle survive spi_csn, so a write that
   // ends a frame still reaches the core. They clear only with rst_n, and
-  // they hold their reset value across its release because the slave is
-  // then still held by spi_csn.
+  // they hold their reset value across its release because spi_sclk is idle
+  // then, and their gated clocks pulse only after the eighth bit.
   logic command_done;
   logic write_done;
   logic command_clk;

@@ -74,14 +74,14 @@ reason = "scan flops and chains are swapped in and stitched after the floorplan,
 
 # Crossings
 # The SPI slave's request side clears on the pad reset itself. It is released
-# while spi_sclk is idle, because the slave stays clear until the core has
-# seen spi_csn high.
+# while spi_sclk is idle, or while the slave is held clear after a frame that
+# the reset overlapped.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi_regs.u_slave.request_*", "u_core.u_spi_regs.u_slave.u_ack_sync.*"]
 modes = ["func"]
-reason = "the request registers clear on rst_n and are released while spi_sclk idles, since the slave is then held clear by spi_csn"
+reason = "the request registers clear on rst_n and are released while spi_sclk idles or while armed holds the slave clear, and their gated clocks pulse only after the eighth bit of a frame"
 
 [[crossing]]
 scheme = "reset"
@@ -134,4 +134,4 @@ reason = "the core holds read data once its acknowledge toggles, and the slave l
 scheme = "other"
 from = ["u_core.u_spi_regs.armed"]
 modes = ["func"]
-reason = "armed rises only while spi_csn holds the slave clear, so it never releases the slave by itself, and it falls only with the register file's reset"
+reason = "armed rises only while spi_csn holds the slave clear, so it never releases the slave by itself, and it falls only while rst_n and spi_csn are both low, when the slave is already held clear"

@@ -299,6 +299,13 @@ module spi_regs_tb;
     spi_write('h09, 16'h0123, 20);
     expect_read('h09, 16'h0ABC, "write cut by spi_csn");
 
+    // rst_n pulsed inside the command byte of a write: none of it applies
+    spi_write('h0A, 16'h5555, 99, 4);
+    model_reset();
+    @(posedge clk);
+    if (cfg.hist_markers !== 16'd64)
+      fail($sformatf("write with rst_n in its command byte applied: hist_markers %0d", cfg.hist_markers));
+
     // rst_n pulsed inside a frame whose remaining 24 bits form a whole
     // write: the rest of the frame is ignored, and the next frame is the
     // first access after the reset
