@@ -59,7 +59,7 @@ value.
      - minor
      - Each bank has its own address, and banks below the start's
        remainder read the next row.
-     - search_remainders
+     - search_buffer
    * - L1
      - With all four scan clocks in phase at capture, the whole core and
        all four trees switch on one edge, two to four times the charge of a
@@ -95,7 +95,7 @@ value.
      - Markers at least 260 cycles apart, a four-entry buffer that drains
        between searches, no yield inside a search except on overflow, and
        forwarding from the buffer.
-     - workload, marker_buffer
+     - workload, search_buffer
    * - L5
      - A reset synchroniser on ``spi_sclk`` shifts the first write after
        reset, a read without turnaround returns wrong bits, and a write

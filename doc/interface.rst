@@ -677,9 +677,10 @@ workload               one event per cycle for at least 16,384 events with
 search_run42           a 42-epoch in-window run searched in 256 cycles
 search_window_all      all 1,024 epochs in the window, exact histogram and
                        stall count
-search_remainders      starts at each remainder modulo 4, 256 cycles each
-marker_buffer          a search reaching entries that the search before
-                       left in the write buffer
+search_buffer          starts at each remainder modulo 4, 256 cycles
+                       each, a search reaching entries that the search
+                       before left in the write buffer, a stolen cycle
+                       and a dropped marker
 low_rate_dark          low photon rate with long dark stretches, exact
                        received marker epochs
 demap_fast             one symbol per tick, exact slots and symbols
