@@ -11,6 +11,7 @@ include flow/route.mk
 include tests/scan/scan.mk
 include scripts/power/power.mk
 include tests/unit/unit.mk
+include flow/views.mk
 
 .PHONY: help test ci bench mutants early check-floorplan xcheck signoff clean
 
