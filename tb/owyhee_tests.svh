@@ -1168,6 +1168,21 @@
     expect_reg(ADDR_MATCH_THRESHOLD, 16'd28, "MATCH_THRESHOLD written during reset");
     expect_reg(ADDR_FRAME_SYMBOLS, 16'd256, "FRAME_SYMBOLS after reset");
 
+    // rst_n pulsed while bit 4 of a write to BIN_SHIFT is shifted in. The
+    // last 27 bits of the frame form a whole write to HIST_MARKERS, and
+    // neither write may apply.
+    fork
+      u_spi.transfer({1'b0, 7'(ADDR_BIN_SHIFT), 5'(ADDR_HIST_MARKERS), 16'hA5C3, 3'b000}, 32, echo);
+      begin
+        #(8.0 * u_spi.half_period);
+        rst_n = 1'b0;
+        #(2.0 * u_spi.half_period);
+        rst_n = 1'b1;
+      end
+    join
+    expect_reg(ADDR_BIN_SHIFT, 16'd12, "BIN_SHIFT after a write frame with rst_n in its command byte");
+    expect_reg(ADDR_HIST_MARKERS, 16'd64, "HIST_MARKERS from the rest of a frame that rst_n overlapped");
+
     // Read after write, field widths, wide values, unlisted and RO addresses
     for (int i = 0; i < 4; i++) begin
       value = 16'(random.below(65536));
