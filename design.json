@@ -55,22 +55,22 @@
     },
     {
       "port": "scan_clk0",
-      "period_ns": null,
+      "period_ns": 40,
       "target_ns": 40
     },
     {
       "port": "scan_clk1",
-      "period_ns": null,
+      "period_ns": 40,
       "target_ns": 40
     },
     {
       "port": "scan_clk2",
-      "period_ns": null,
+      "period_ns": 40,
       "target_ns": 40
     },
     {
       "port": "scan_clk3",
-      "period_ns": null,
+      "period_ns": 40,
       "target_ns": 40
     }
   ],
@@ -105,7 +105,7 @@
       "+test=sweep",
       "+test=evt_reset",
       "+test=core_reset",
-      "+test=spi_cases",
+      "+test=spi_cases,test_clocks",
       "+test=timeline_slip"
     ]
   },

@@ -692,6 +692,12 @@ core_reset             core soft reset in mid-traffic, an event and an SPI
                        access in the first cycle after
 spi_cases              first write after each reset, read after write, a
                        frame cut by ``rst_n`` and by ``spi_csn``
+test_clocks            capture with the four scan clocks in phase, marker
+                       packets at the same tick after the load as in the
+                       functional mode, ``rst_n`` resetting the event
+                       domain and a read from the first scan edge after
+                       it, run after spi_cases in the same simulation
+                       (``+test=spi_cases,test_clocks``)
 timeline_slip          ``evt_clk`` stopped and restarted without a reset
 =====================  ====================================================
 

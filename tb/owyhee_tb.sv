@@ -52,13 +52,19 @@ module owyhee_tb;
     .scan_clk3(scan_clk3)
   );
 
+  // The TDC follows the clock that the event domain takes in each mode
+  logic driver_clk;
+
+  assign driver_clk = test_mode ? scan_clk0 : evt_clk;
+
   event_driver u_events (
-    .evt_clk  (evt_clk),
+    .evt_clk  (driver_clk),
     .evt_valid(evt_valid),
     .evt_data (evt_data)
   );
 
   spi_master u_spi (
+    .scan_clk(scan_clk0),
     .sclk(spi_sclk),
     .csn (spi_csn),
     .mosi(spi_mosi),
@@ -69,6 +75,7 @@ module owyhee_tb;
     .res_clk  (res_clk),
     .res_valid(res_valid),
     .res_data (res_data),
+    .test_mode(test_mode),
     .now_tick (now_tick)
   );
 
@@ -100,16 +107,35 @@ module owyhee_tb;
     end
   end
 
-  // Functional mode throughout
+  // Functional mode until a run enters capture
   initial begin
     rst_n = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
-    scan_clk0 = 1'b0;
-    scan_clk1 = 1'b0;
-    scan_clk2 = 1'b0;
-    scan_clk3 = 1'b0;
   end
+
+  // The four scan clocks rise together, as in capture
+  real scan_period = 40.0;
+  bit scan_running = 0;
+
+  initial begin
+    {scan_clk3, scan_clk2, scan_clk1, scan_clk0} = 4'h0;
+    forever begin
+      wait (scan_running);
+      #(scan_period / 2.0) {scan_clk3, scan_clk2, scan_clk1, scan_clk0} = 4'hF;
+      #(scan_period / 2.0) {scan_clk3, scan_clk2, scan_clk1, scan_clk0} = 4'h0;
+    end
+  end
+
+  // Switches while core_clk and evt_clk are both low, so that no domain
+  // gains or loses an edge and the timeline runs on
+  task automatic enter_capture();
+    @(negedge evt_clk);
+    evt_running = 0;
+    #(0.5);
+    test_mode = 1'b1;
+    scan_running = 1;
+  endtask
 
   // Error count and verdict
   int errors = 0;
@@ -367,7 +393,7 @@ module owyhee_tb;
 
     same = (packet.words.size() == wanted.words.size());
     for (int i = 0; same && i < packet.words.size(); i++)
-      same = (packet.words[i] === wanted.words[i]);
+      same = ((packet.words[i] & packet.judged) === (wanted.words[i] & packet.judged));
     if (!same)
       fail($sformatf("%s packet:%s, expected:%s", kind, words_text(packet.words), words_text(wanted.words)));
     if (u64'(packet.tick) < wanted.earliest || u64'(packet.tick) > wanted.latest) begin
@@ -567,33 +593,48 @@ module owyhee_tb;
   `include "tb/owyhee_tests.svh"
 
   // Run selection
+  // +test may name several runs, separated by commas, which then follow
+  // one another in one simulation, each from its own reset.
   initial begin
-    string test;
-    if (!$value$plusargs("test=%s", test))
-      test = "smoke";
-    case (test)
-      "workload": watchdog_us = 800.0;
-      "evt_reset", "core_reset", "timeline_slip", "sweep": watchdog_us = 600.0;
-      default: watchdog_us = 400.0;
-    endcase
-    if (test == "evt_reset")
+    string list;
+    string tests[$];
+    int start;
+    if (!$value$plusargs("test=%s", list))
+      list = "smoke";
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+
+    watchdog_us = 0.0;
+    foreach (tests[i])
+      case (tests[i])
+        "workload": watchdog_us += 800.0;
+        "evt_reset", "core_reset", "timeline_slip", "sweep": watchdog_us += 600.0;
+        default: watchdog_us += 400.0;
+      endcase
+    if (tests[0] == "evt_reset")
       evt_running = 0;
 
-    case (test)
-      "smoke": test_smoke();
-      "workload": test_workload();
-      "search_run42": test_search_run42();
-      "search_window_all": test_search_window_all();
-      "search_buffer": test_search_buffer();
-      "low_rate_dark": test_low_rate_dark();
-      "demap_fast": test_demap_fast();
-      "sweep": test_sweep();
-      "evt_reset": test_evt_reset();
-      "core_reset": test_core_reset();
-      "spi_cases": test_spi_cases();
-      "timeline_slip": test_timeline_slip();
-      default: fail($sformatf("no run named %s", test));
-    endcase
+    foreach (tests[i])
+      case (tests[i])
+        "smoke": test_smoke();
+        "workload": test_workload();
+        "search_run42": test_search_run42();
+        "search_window_all": test_search_window_all();
+        "search_buffer": test_search_buffer();
+        "low_rate_dark": test_low_rate_dark();
+        "demap_fast": test_demap_fast();
+        "sweep": test_sweep();
+        "evt_reset": test_evt_reset();
+        "core_reset": test_core_reset();
+        "spi_cases": test_spi_cases();
+        "timeline_slip": test_timeline_slip();
+        "test_clocks": test_test_clocks();
+        default: fail($sformatf("no run named %s", tests[i]));
+      endcase
     finish();
   end
 

@@ -279,6 +279,7 @@ package owyhee_tb_pkg;
     int          kind;
     logic [15:0] words[$];
     longint      tick;
+    logic [15:0] judged;
   } received_t;
 
   // Expected result packet

@@ -1368,3 +1368,102 @@
     check_status(expected, seg);
     expect_reg(ADDR_SLIP_COUNT, 16'd1, "SLIP_COUNT at the end");
   endtask
+
+  // test_clocks: in capture the scan clocks take the place of core_clk,
+  // evt_clk and spi_sclk, and rst_n resets every domain at once
+  task automatic test_test_clocks();
+    random_source random;
+    settings_t s;
+    traffic plan;
+    traffic shifted;
+    segment functional;
+    segment capture;
+    u64 ends[$];
+    u64 shift;
+    int offset;
+    int first_functional;
+    int first_capture;
+    logic [31:0] echo;
+
+    random = new(64'hC10C);
+    offset = 2;
+    power_up();
+    enable_intake();
+    calibrate();
+
+    // Three markers detected in the functional mode
+    s = ranging(random, 4.0, 65);
+    s.range_enable = 0;
+    s.nco_load_tick = load_tick_after(s, 2, 400);
+    plan = new;
+    functional = new("functional", s, 8);
+    functional.first_tick = now();
+    frame_ends(functional, 3, 65, ends);
+    far_end(plan, functional, offset, ends, ends[$] + 8, 80, random);
+    functional.last_tick = epoch_coarse(functional.nco.boundary_epoch(ends[$] + 10));
+    functional.predict(plan);
+    first_functional = marker_ids;
+    expect_segment(functional);
+    offer(plan);
+    load_and_start(s);
+    wait_tick(functional.last_tick);
+    drain(3000);
+    if (functional.detections() < 3)
+      fail($sformatf("the functional plan gives %0d detections, not 3", functional.detections()));
+
+    // The same traffic after a core reset and a new load, run in capture.
+    // Scan edges stand one for one in place of the ticks, so every marker
+    // packet must leave at the same tick after the load.
+    command(COMMAND_CORE_SOFT_RESET);
+    wait_timeline();
+    s.nco_load_tick = load_tick_after(s, 1, 200);
+    shift = s.nco_load_tick - functional.settings.nco_load_tick;
+    shifted = new;
+    foreach (plan.words[tick])
+      shifted.put(tick + shift, plan.words[tick]);
+    capture = new("capture", s, 8);
+    capture.first_tick = now();
+    capture.last_tick = functional.last_tick + shift;
+    capture.predict(shifted);
+    first_capture = marker_ids;
+    expect_segment(capture);
+    offer(shifted);
+    load_and_start(s);
+    enter_capture();
+    if (now() + 20 > s.nco_load_tick)
+      fail($sformatf("capture entered at tick %0d, too close to the load at %0d", now(), s.nco_load_tick));
+    wait_tick(capture.last_tick);
+    drain(3000);
+    for (int i = 0; i < functional.detections(); i++) begin
+      longint functional_tick;
+      longint capture_tick;
+      if (!marker_seen.exists(first_functional + i) || !marker_seen.exists(first_capture + i))
+        continue;
+      functional_tick = marker_seen[first_functional + i] - longint'(functional.settings.nco_load_tick);
+      capture_tick = marker_seen[first_capture + i] - longint'(s.nco_load_tick);
+      if (capture_tick != functional_tick)
+        fail($sformatf("marker packet %0d leaves %0d ticks after the load in capture, %0d in the functional mode", i,
+                       capture_tick, functional_tick));
+      else
+        $display("test_clocks: marker packet %0d leaves %0d ticks after the load in both modes", i, capture_tick);
+    end
+
+    // rst_n in capture with events offered while it is low. The event
+    // domain is in reset, so none is held, and the slave runs from the
+    // first scan edge after the release, when a read of EVENTS_HELD starts.
+    @(negedge scan_clk0);
+    rst_n = 1'b0;
+    u_results.enabled = 0;
+    for (int i = 2; i < 8; i++)
+      u_events.offer(u_events.tick + i, 16'(random.below(4096)));
+    repeat (10)
+      @(negedge scan_clk0);
+    rst_n = 1'b1;
+    u_results.enabled = 1;
+    u_spi.scan_transfer({1'b1, 7'(ADDR_EVENTS_HELD), 24'd0}, 32, echo);
+    if (echo[23:16] !== 8'h01)
+      fail($sformatf("turnaround 0x%02h in a read in capture, expected the ready flag alone", echo[23:16]));
+    if (echo[15:0] !== 16'd0)
+      fail($sformatf("EVENTS_HELD reads %0d after rst_n in capture, with events offered only while it was low",
+                     echo[15:0]));
+  endtask

@@ -8,8 +8,25 @@ module result_monitor
   input  logic        res_clk,
   input  logic        res_valid,
   input  logic [15:0] res_data,
+  input  logic        test_mode,
   input  longint      now_tick
 );
+
+  // In test mode the low byte carries scan-out, so a header's word count
+  // is taken from its type and only the high byte is judged
+  logic [15:0] judged;
+
+  assign judged = test_mode ? 16'hFF00 : 16'hFFFF;
+
+  function automatic int words_after(logic [15:0] header);
+    if (!test_mode)
+      return int'(header[7:0]);
+    case (int'(header[15:12]))
+      PACKET_RANGE: return 7;
+      PACKET_MARKER: return 10;
+      default: return 0;
+    endcase
+  endfunction
 
   // Judging starts once reset has acted, since a netlist starts from any state
   bit enabled = 0;
@@ -29,7 +46,7 @@ module result_monitor
     end else if (res_valid === 1'b1) begin
       if (building.size() == 0) begin
         building.push_back(res_data);
-        remaining = int'(res_data[7:0]);
+        remaining = words_after(res_data);
         started = now_tick;
         if (res_data[15:12] != 4'(PACKET_RANGE) && res_data[15:12] != 4'(PACKET_MARKER)) begin
           $display("ERROR result port: header 0x%04h of no known type at tick %0d", res_data, now_tick);
@@ -44,6 +61,7 @@ module result_monitor
         packet.kind = int'(building[0][15:12]);
         packet.words = building;
         packet.tick = started;
+        packet.judged = judged;
         received.push_back(packet);
         building.delete();
       end
@@ -51,7 +69,7 @@ module result_monitor
       if (res_valid !== 1'b0) begin
         $display("ERROR result port: res_valid is %b at tick %0d", res_valid, now_tick);
         errors++;
-      end else if (res_data !== 16'd0) begin
+      end else if ((res_data & judged) !== 16'd0) begin
         $display("ERROR result port: res_data 0x%04h while res_valid is low at tick %0d", res_data, now_tick);
         errors++;
       end

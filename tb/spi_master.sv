@@ -2,6 +2,7 @@
 `timescale 1ns / 1ps
 
 module spi_master (
+  input  logic scan_clk,
   output logic sclk,
   output logic csn,
   output logic mosi,
@@ -37,6 +38,26 @@ module spi_master (
     csn = 1'b1;
     mosi = 1'b0;
     #(2 * half_period);
+  endtask
+
+  // The same frame in test mode, where the slave runs on scan_clk0 and
+  // launches spi_miso on the rising edge. MOSI changes and MISO is sampled
+  // on the falling edge, so the call must come right after one.
+  task automatic scan_transfer(input logic [31:0] out_bits, input int bits, output logic [31:0] in_bits);
+    in_bits = '0;
+    csn = 1'b0;
+    mosi = out_bits[bits-1];
+
+    for (int i = bits - 1; i >= 0; i--) begin
+      @(posedge scan_clk);
+      @(negedge scan_clk);
+      in_bits[i] = miso;
+      if (i > 0)
+        mosi = out_bits[i-1];
+    end
+
+    csn = 1'b1;
+    mosi = 1'b0;
   endtask
 
   // Returns what came back on spi_miso, which must stay low
