@@ -60,9 +60,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # test_mode selects each clock ahead of the port delays' reference pins, which
 # sends the metrics' unconstrained path search into an endless loop.
 export SKIP_REPORT_METRICS = 1
-# Hold into the SRAMs needs a margin, and the repairs see hold about 0.1 ns
-# better with both corners loaded than sign-off does with one.
-export HOLD_SLACK_MARGIN = 0.15
+# Setup after extraction read up to 0.42 ns worse than the global-route
+# repair's estimate (offset_est's drift sum), so repairs keep 0.4 ns in hand.
+# Hold is repaired to 0.1 ns. At 0.15 ns a quarter of the 8,301 hold buffers
+# only raised paths that the fast corner alone already read above 0.1 ns.
+export SETUP_SLACK_MARGIN = 0.4
+export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SRC)/route_layers.tcl

@@ -49,15 +49,36 @@ extract_for_timing
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
+# Event port registers
+# This extraction and OpenROAD's part by about 0.1 ns at the event port,
+# whose registers sit on two trees: after a repair to 0.15 ns, evt_data[5]
+# read 0.049 ns in OpenROAD. The registers behind the port, the chains'
+# first scan flops among them, get that much more hold uncertainty in this
+# session, so that the repair below leaves them 0.2 ns here.
+set event_clock_pins {}
+set event_registers [get_cells {u_core.u_evt_intake.capture_*}]
+foreach pin [get_fanout -from [get_ports {evt_data[*] evt_valid}] -endpoints_only] {
+  lappend event_registers [get_cells -of_objects $pin]
+}
+foreach register [lsort -unique [lmap cell $event_registers { get_full_name $cell }]] {
+  set clock_pin [get_pins -quiet $register/CLK]
+  if { [llength $clock_pin] } {
+    lappend event_clock_pins $clock_pin
+  }
+}
+puts "Event port registers: [llength $event_clock_pins]"
+foreach mode {func shift capture} {
+  set_mode $mode
+  set_clock_uncertainty -hold 0.15 $event_clock_pins
+}
+set_mode func
+
 # Hold repair
 # This runs with the fast corner alone, as sign-off times hold. With the slow
-# corner in the same session the fast one reads hold about 0.1 ns better.
-# The margin covers what this extraction and OpenROAD's still part by at the
-# event port, whose registers sit on two trees: after a repair to 0.05 ns,
-# evt_data[7] read 0.10 ns here and -0.001 ns in OpenROAD.
+# corner in the same session the fast one reads hold differently.
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.15 -verbose
+repair_timing -hold -hold_margin 0.1 -verbose
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
