@@ -17,7 +17,8 @@ include flow/views.mk
 
 help:
 	@echo "make test        checks run in CI: lock, design, bench, mutants, flow to placement, equivalence, early sign-off, floorplan check"
-	@echo "make signoff     every level from a clean checkout to GDS, then the whole sign-off run"
+	@echo "make signoff     every level from a clean checkout to GDS, the own checks and the hand-off views, then the whole sign-off run"
+	@echo "make views       hand-off views of the finished chip in build/views"
 
 # Functional checks from the sources
 bench:
@@ -41,7 +42,7 @@ test ci: mutants ci-flow early check-floorplan
 
 # Every level from a clean checkout to GDS, then the whole sign-off run and
 # the project's own checks
-signoff: gds clock-check scan-sim xcheck ir-func ir-shift ir-maps
+signoff: gds clock-check check-scan-chains scan-sim xcheck ir-func ir-shift ir-maps views
 	signoff run $(CONFIG)
 
 clean:

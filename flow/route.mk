@@ -6,6 +6,13 @@ ROUTE_ORFS = $(ORFS) $(ROUTER_FLOW_VARS) FLOW_SHIFT_SDC=$(call MODE_SDC,shift) \
 
 CTS_SCRIPTS := $(addprefix flow/,cts_trunks.tcl cts_post.tcl cts_modes.tcl)
 ROUTE_SCRIPTS := flow/route_layers.tcl flow/cts_modes.tcl
+$(eval $(call content_stamp,cts,$(CTS_SCRIPTS) constraints/owyhee_rtr_shift.sdc constraints/owyhee_rtr_capture.sdc))
+$(eval $(call content_stamp,route,$(ROUTE_SCRIPTS)))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/cts_modes.tcl))
+$(eval $(call content_stamp,fill,flow/fill.tcl))
+$(eval $(call content_stamp,gds_fill,flow/gds_fill.drc))
+$(eval $(call content_stamp,gds_merge,flow/gds_merge.py))
+
 FINAL_DEF := $(FLOW_RESULTS)/6_final.def
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
@@ -40,7 +47,7 @@ endef
 # Clock trees and timing repair in all three modes
 cts: $(FLOW_RESULTS)/4_cts.odb $(FLOW_REPORTS)/cts_timing.txt $(FLOW_REPORTS)/cts_clock_tree.txt
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_SCRIPTS)
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(call stamp,cts)
 	$(ROUTE_ORFS) do-4_1_cts do-4_cts
 
 $(FLOW_REPORTS)/cts_timing.txt: $(FLOW_RESULTS)/4_cts.odb flow/route_report.tcl
@@ -54,7 +61,7 @@ $(FLOW_REPORTS)/cts_clock_tree.txt: $(FLOW_RESULTS)/4_cts.odb flow/cts_check.tcl
 # Global route with antenna repair, detailed route, filler cells
 route: $(FLOW_RESULTS)/5_route.odb $(FLOW_REPORTS)/route_timing.txt
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(call stamp,route)
 	$(ROUTE_ORFS) do-5_1_grt
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
@@ -67,12 +74,12 @@ $(FLOW_REPORTS)/route_timing.txt: $(FLOW_RESULTS)/5_route.odb flow/route_report.
 # alone, as sign-off times it.
 eco: $(FLOW_RESULTS)/6_0_eco.odb
 
-$(FLOW_RESULTS)/6_0_eco.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl
+$(FLOW_RESULTS)/6_0_eco.odb: $(FLOW_RESULTS)/5_route.odb $(call stamp,eco)
 	$(ROUTE_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco CORNERS=fast
 
 # Metal fill in the database, so that the router's wires and the cells'
 # obstructions keep it clear; Activ and GatPoly are filled in the GDS.
-$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_0_eco.odb flow/fill.tcl
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_0_eco.odb $(call stamp,fill)
 	$(ROUTE_ORFS) run RUN_SCRIPT=$(abspath flow/fill.tcl) RUN_LOG_NAME_STEM=6_1_fill
 
 # Final DEF and netlist, seal ring, merged GDS with metal fill
@@ -92,10 +99,10 @@ $(SEAL_RING): $(FINAL_DEF)
 $(FLOW_RESULTS)/6_1_merged.gds: $(FINAL_DEF) $(SEAL_RING)
 	$(ROUTE_ORFS) do-klayout_tech do-klayout do-gds-merged SEAL_GDS=$(SEAL_RING)
 
-$(FLOW_RESULTS)/6_1_fill.gds: $(FLOW_RESULTS)/6_1_merged.gds flow/gds_fill.drc
+$(FLOW_RESULTS)/6_1_fill.gds: $(FLOW_RESULTS)/6_1_merged.gds $(call stamp,gds_fill)
 	klayout -zz -r flow/gds_fill.drc -rd input=$< -rd output=$@
 
-$(FINAL_GDS): $(FLOW_RESULTS)/6_1_merged.gds $(FLOW_RESULTS)/6_1_fill.gds flow/gds_merge.py
+$(FINAL_GDS): $(FLOW_RESULTS)/6_1_merged.gds $(FLOW_RESULTS)/6_1_fill.gds $(call stamp,gds_merge)
 	klayout -zz -r flow/gds_merge.py -rd input=$< -rd fill_input=$(word 2,$^) -rd output=$@
 
 # The kit's density rules on the filled GDS
