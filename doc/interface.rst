@@ -662,6 +662,14 @@ clocks stay low. Shifting resumes at least one period after the capture
 pulse. In test mode the SRAM outputs are replaced by their write data, so
 no unknown value reaches a register in capture.
 
+With ``test_mode`` high every register takes its group's scan clock in
+place of ``core_clk``, ``evt_clk`` or ``spi_sclk``, and ``rst_n`` resets
+every domain directly, without the reset synchronisers. The SPI slave is
+then clocked by ``scan_clk0`` and reset by ``rst_n`` alone, so ``spi_csn``
+does not clear it, and ``spi_miso`` changes on the rising edge. With
+``scan_en`` low and the four scan clocks run in phase, the core works as in
+the functional mode, cycle for cycle (the ``test_clocks`` run).
+
 Verification
 ------------
 
