@@ -612,7 +612,7 @@ module owyhee_tb;
     foreach (tests[i])
       case (tests[i])
         "workload": watchdog_us += 800.0;
-        "evt_reset", "core_reset", "timeline_slip", "sweep": watchdog_us += 600.0;
+        "evt_reset", "core_reset", "timeline_slip", "sweep", "search_window_all": watchdog_us += 600.0;
         default: watchdog_us += 400.0;
       endcase
     if (tests[0] == "evt_reset")

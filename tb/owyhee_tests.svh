@@ -95,6 +95,54 @@
     check_status(status_of(seg), seg);
   endtask
 
+  // Photons at chosen early-late errors, one a symbol in data slot 7, then
+  // FLAGS read against the lock rule. Every error lies in 0 to 2,047, so at
+  // shift 31 the loop's corrections stay zero and the model's NCO holds.
+  task automatic lock_step(segment seg, int errors[$], string label, ref int run, ref bit locked);
+    traffic plan;
+    u64 symbol;
+    u64 last_tick;
+    logic [15:0] flags;
+
+    plan = new;
+    symbol = (seg.nco.phase_at(now() + 40) >> 32) + 1;
+    foreach (errors[i]) begin
+      u64 epoch;
+      u64 count;
+      int slot;
+      int error;
+      bit data_slot;
+      epoch = seg.nco.slot_centre_epoch(symbol, 7) + u64'(errors[i] / 16);
+      void'(seg.nco.demap(epoch, count, slot, error, data_slot));
+      if (!data_slot || error < 0 || error >= 2048 || (error < 512) != (errors[i] < 512) ||
+          (error >= 1024) != (errors[i] >= 1024)) begin
+        $display("ERROR plan %s: photon at tick %0d has error %0d, %0d wanted", label, epoch_coarse(epoch), error,
+                 errors[i]);
+        plan_errors++;
+      end
+      plan.photon(epoch, 0);
+      last_tick = epoch_coarse(epoch);
+      symbol++;
+
+      if (error < 512) begin
+        if (run < 256)
+          run++;
+        if (run == 256)
+          locked = 1;
+      end else begin
+        run = 0;
+        if (error >= 1024)
+          locked = 0;
+      end
+    end
+    offer(plan);
+
+    wait_tick(last_tick + 30);
+    reg_read(ADDR_FLAGS, flags);
+    if (flags[FLAG_LOOP_LOCKED] !== locked)
+      fail($sformatf("loop_locked reads %b after %s, expected %b", flags[FLAG_LOOP_LOCKED], label, locked));
+  endtask
+
   // workload: an event every cycle with acquisition, loop and searches running
   task automatic test_workload();
     random_source random;
@@ -117,6 +165,9 @@
     int polls;
     logic [15:0] value;
     status_t expected;
+    int errors_wanted[$];
+    int run;
+    bit locked;
 
     random = new(64'h77);
     plan = new;
@@ -229,6 +280,22 @@
     expected.flags[FLAG_LOOP_LOCKED] = 1;
     check_status(expected, seg);
     expect_wide(ADDR_NCO_RATE_NOW, 3, s.nco_rate, "NCO_RATE_NOW");
+
+    // Lock detector after the traffic
+    run = 256;
+    locked = 1;
+    lock_step(seg, '{720}, "an error of 720", run, locked);
+    lock_step(seg, '{1440}, "an error of 1,440", run, locked);
+    errors_wanted.delete();
+    for (int i = 0; i < 511; i++)
+      errors_wanted.push_back(i == 255 ? 640 : 16 * random.below(24));
+    lock_step(seg, errors_wanted, "255 small errors, one of 640 and 255 small", run, locked);
+    lock_step(seg, '{48}, "the 256th small error in a row", run, locked);
+    if (locked != 1) begin
+      $display("ERROR plan workload: the lock steps do not end locked");
+      plan_errors++;
+    end
+    expect_wide(ADDR_NCO_RATE_NOW, 3, s.nco_rate, "NCO_RATE_NOW after the lock steps");
   endtask
 
   // search_run42: a 42-epoch run walks in 256 cycles, a 43-epoch run stalls once
@@ -342,6 +409,10 @@
     u64 ends[$];
     u64 burst_first;
     int offset;
+    segment full;
+    int first_full;
+    status_t expected;
+    status_t counted;
 
     random = new(64'h1024);
     plan = new;
@@ -375,6 +446,47 @@
     drain(5000);
     summary(seg);
     check_status(status_of(seg), seg);
+
+    // After a core reset, 4,200 transmit markers in a burst, more than the
+    // schedule holds, so that the searches read the last 1,024 across the
+    // wrap. Bins of 4,096 ticks put the first search's 1,024 hits in bin 0,
+    // whose count stops at 1,023.
+    command(COMMAND_CORE_SOFT_RESET);
+    wait_timeline();
+    s.bin_shift = 24;
+    s.nco_load_tick = load_tick_after(s, 2, 400);
+    if (s.nco_load_tick < now() + 5000)
+      s.nco_load_tick = now() + 5000;
+    plan = new;
+    full = new("search_window_all saturation", s, 8);
+    full.first_tick = now();
+    frame_ends(full, 8, 375, ends);
+    burst_first = received_tick(full, ends[0], offset) - 4852;
+    for (int i = 0; i < 4200; i++)
+      plan.tx_marker(burst_first + u64'(i), random.below(4096));
+    far_end(plan, full, offset, ends, ends[$] + 8, 60, random);
+    full.last_tick = epoch_coarse(full.nco.boundary_epoch(ends[$] + 10));
+    full.predict(plan);
+    if (full.range_packets.size() == 0 || full.range_packets[0].words[2] != 16'd1023) begin
+      $display("ERROR plan search_window_all: the first readout of the burst is not a saturated bin");
+      plan_errors++;
+    end
+    first_full = marker_ids;
+    expect_segment(full);
+    offer(plan);
+
+    load_and_start(s);
+    wait_tick(s.nco_load_tick);
+    check_search(first_full, full.searches[0].cycles, full.searches[0].stalls, "a burst past the wrap");
+    wait_tick(full.last_tick);
+    drain(5000);
+    summary(full);
+    plan.count(full.first_tick, full.last_tick + 8, counted.photons, counted.markers, counted.errors);
+    expected = status_of(full);
+    expected.photons = counted.photons;
+    expected.markers = counted.markers;
+    expected.errors = counted.errors;
+    check_status(expected, full);
   endtask
 
   // search_buffer: starts at every remainder, writes buffered during a
@@ -745,6 +857,7 @@
     int frames;
     int offset;
     int reads;
+    int wrapped;
     status_t expected;
 
     random = new(64'h5EE9);
@@ -842,8 +955,21 @@
     offset = 18;
     frame_ends(modulo, 5, 64, ends);
     far_end(plan, modulo, offset, ends, ends[$] + 8, 70, random);
-    modulo.last_tick = epoch_coarse(modulo.nco.boundary_epoch(ends[$] + 10));
+
+    // Two more markers at offset 2 with the bank locked to base 16, so that
+    // the detecting lane's offset wraps past S
+    for (int k = 1; k <= 2; k++)
+      void'(place_marker(plan, modulo.nco, ends[4] + 64 * u64'(k), 2, s.marker_pattern, '0, random));
+    modulo.last_tick = epoch_coarse(modulo.nco.boundary_epoch(ends[4] + 128 + 10));
     modulo.predict(plan);
+    wrapped = 0;
+    foreach (modulo.bank.markers[i])
+      if (modulo.bank.markers[i].offset == 2 && modulo.bank.markers[i].base + modulo.bank.markers[i].lane >= 20)
+        wrapped++;
+    if (wrapped != 2) begin
+      $display("ERROR plan sweep: %0d detections at offset 2 from a lane past S, 2 planned", wrapped);
+      plan_errors++;
+    end
     expect_segment(modulo);
     offer(plan);
     load_and_start(s);
