@@ -681,10 +681,13 @@ Run                    Checks
 smoke                  reset, ``CHIP_ID``, one marker acquired and ranged
 workload               one event per cycle for at least 16,384 events with
                        acquisition on, ``FIGURE intake_events``,
-                       ``FIGURE intake_cycles`` and ``FIGURE search_cycles``
+                       ``FIGURE intake_cycles`` and ``FIGURE search_cycles``,
+                       then ``loop_locked`` after errors of 720 and 1,440
+                       and after a run of small errors broken by one of 640
 search_run42           a 42-epoch in-window run searched in 256 cycles
 search_window_all      all 1,024 epochs in the window, exact histogram and
-                       stall count
+                       stall count, then a burst of 4,200 transmit markers
+                       past the schedule's wrap and a bin held at 1,023
 search_buffer          starts at each remainder modulo 4, 256 cycles
                        each, a search reaching entries that the search
                        before left in the write buffer, a stolen cycle
@@ -693,7 +696,8 @@ low_rate_dark          low photon rate with long dark stretches, exact
                        received marker epochs
 demap_fast             one symbol per tick, exact slots and symbols
 sweep                  sweep length in marker periods, the wait after a
-                       failed sweep
+                       failed sweep, detections from lanes whose offset
+                       wraps past S
 evt_reset              event-domain reset in mid-traffic, late ``evt_clk``,
                        an event in the first cycle after release
 core_reset             core soft reset in mid-traffic, an event and an SPI
