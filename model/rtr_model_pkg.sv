@@ -339,7 +339,12 @@ package rtr_model_pkg;
       logic [127:0] slot_counts;
       if (!nco.demap(epoch, count, slot, error, data_slot))
         return;
-      slot_counts = occupancy.exists(count) ? occupancy[count] : '0;
+      // Read only a symbol already filed. The simulator evaluates both arms
+      // of a conditional on a wide value, and that read would add the symbol
+      // with the array's default, which a 4-state start leaves random.
+      slot_counts = '0;
+      if (occupancy.exists(count))
+        slot_counts = occupancy[count];
       if (slot_counts[2*slot +: 2] != 2'd3)
         slot_counts[2*slot +: 2] = slot_counts[2*slot +: 2] + 2'd1;
       occupancy[count] = slot_counts;
