@@ -109,7 +109,6 @@ module owyhee_tb;
 
   // Functional mode until a run enters capture
   initial begin
-    rst_n = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
   end
@@ -615,6 +614,17 @@ module owyhee_tb;
         "evt_reset", "core_reset", "timeline_slip", "sweep", "search_window_all": watchdog_us += 600.0;
         default: watchdog_us += 400.0;
       endcase
+
+    // Power-on reset
+    // rst_n is high for the first nanosecond so that its fall triggers the
+    // asynchronous resets from any start state. A reset that passes through
+    // logic can still miss that edge when a register on its way starts in
+    // the wrong state, so every functional clock then runs for a few edges
+    // while rst_n is low, to reset by level as the silicon does.
+    rst_n = 1'b1;
+    #(1.0);
+    rst_n = 1'b0;
+    u_spi.idle_clocks(4);
     if (tests[0] == "evt_reset")
       evt_running = 0;
 

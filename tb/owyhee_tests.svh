@@ -43,7 +43,9 @@
   task automatic check_search(int marker_id, int cycles, int stalls, string label);
     longint seen;
     wait_marker(marker_id, 4000);
-    seen = marker_seen.exists(marker_id) ? marker_seen[marker_id] : longint'(now());
+    seen = longint'(now());
+    if (marker_seen.exists(marker_id))
+      seen = marker_seen[marker_id];
     wait_tick(u64'(seen) + u64'(cycles) + QUEUE_DRAIN_MAX + 20 - 85);
     expect_reg(ADDR_LAST_SEARCH_CYCLES, 16'(cycles), {"LAST_SEARCH_CYCLES after ", label});
     if (stalls >= 0)

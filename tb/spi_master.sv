@@ -60,6 +60,16 @@ module spi_master (
     mosi = 1'b0;
   endtask
 
+  // Clock pulses with spi_csn high, which the slave must ignore
+  task automatic idle_clocks(input int count);
+    repeat (count) begin
+      #(half_period);
+      sclk = 1'b1;
+      #(half_period);
+      sclk = 1'b0;
+    end
+  endtask
+
   // Returns what came back on spi_miso, which must stay low
   task automatic write(input logic [6:0] address, input logic [15:0] data, output logic [31:0] in_bits);
     transfer({8'd0, 1'b0, address, data}, 24, in_bits);
