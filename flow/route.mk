@@ -112,7 +112,7 @@ density: $(FINAL_GDS)
 	  --run_dir=$(FLOW_REPORTS)/density > $(FLOW_REPORTS)/density.log 2>&1
 	grep -i "density\|violation" $(FLOW_REPORTS)/density.log | tail -20
 
-$(FLOW_REPORTS)/final_timing.txt: $(FINAL_DEF) flow/route_report.tcl
+$(FLOW_REPORTS)/final_timing.txt: $(FINAL_DEF) flow/route_report.tcl constraints/owyhee_rtr_func_layout.sdc
 	$(call stage_timing,$<,$@,extracted,$(STA_TOOL))
 
 $(FLOW_REPORTS)/hold_share.txt: $(FLOW_RESULTS)/6_0_eco.odb flow/route_hold_share.tcl

@@ -34,6 +34,11 @@ if { [string match *.odb $::env(REPORT_DB)] } {
 }
 set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
+# A mode's paths that scan adds at layout, where it has such a file
+set layout_sdc [file rootname $::env(REPORT_SDC)]_layout.sdc
+if { [file exists $layout_sdc] } {
+  read_sdc $layout_sdc
+}
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 

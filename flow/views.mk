@@ -91,5 +91,5 @@ $(VIEW_NAME)_%.lib: $(VIEW_NAME)_%.spef $(FINAL_DEF) $(VIEW_SCRIPT) $(call MODE_
 
 # Flat constraints of each mode. The slow corner's cells resolve the board
 # driver and the register pins that the constraints name.
-$(VIEW_NAME)_%.sdc: $(call MODE_SDC,%) $(VIEW_COMMON_SDC) $(FINAL_DEF) $(VIEW_SCRIPT) $(VIEW_LIBERTY_slow)
+$(VIEW_NAME)_%.sdc: $(call MODE_SDC,%) $(wildcard constraints/owyhee_rtr_*_layout.sdc) $(VIEW_COMMON_SDC) $(FINAL_DEF) $(VIEW_SCRIPT) $(VIEW_LIBERTY_slow)
 	$(call view_session,sdc,$(ROUTER_VIEW),VIEW_LIBERTY="$(VIEW_LIBERTY_slow)" VIEW_MODE_SDC=$<)

@@ -50,6 +50,11 @@ switch $kind {
 
   sdc {
     read_sdc $::env(VIEW_MODE_SDC)
+    # A mode's paths that scan adds at layout, where it has such a file
+    set layout_sdc [file rootname $::env(VIEW_MODE_SDC)]_layout.sdc
+    if { [file exists $layout_sdc] } {
+      read_sdc $layout_sdc
+    }
     set_propagated_clock [all_clocks]
     write_sdc -no_timestamp $out
   }

@@ -21,7 +21,7 @@ netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/owyhee_rtr_func.sdc"]
+sdc = ["constraints/owyhee_rtr_func.sdc", "constraints/owyhee_rtr_func_layout.sdc"]
 
 [[mode]]
 name = "shift"
@@ -79,9 +79,9 @@ reason = "scan flops and chains are swapped in and stitched after the floorplan,
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_core.u_spi_regs.u_slave.request_*", "u_core.u_spi_regs.u_slave.u_ack_sync.*"]
+to = ["u_core.u_spi_regs.u_slave.request_*", "u_core.u_spi_regs.u_slave.u_ack_sync.*", "u_core.u_spi_regs.armed"]
 modes = ["func"]
-reason = "the request registers clear on rst_n and are released while spi_sclk idles or while armed holds the slave clear, and their gated clocks pulse only after the eighth bit of a frame"
+reason = "the request registers clear on rst_n and are released while spi_sclk idles or while armed holds the slave clear, and their gated clocks pulse only after the eighth bit of a frame; armed clears only while rst_n and spi_csn are both low, and at the release its data input is the synchronised spi_csn, which is still low unless spi_csn fell within two core cycles, so it keeps its value"
 
 [[crossing]]
 scheme = "reset"
@@ -113,6 +113,13 @@ from = ["spi_csn"]
 to = ["u_core.u_spi_regs.u_csn_sync.*"]
 modes = ["func"]
 reason = "the select pin arms the slave after a reset once the core has seen it high"
+
+[[crossing]]
+scheme = "other"
+from = ["spi_csn"]
+to = ["u_core.u_spi_regs.armed"]
+modes = ["func"]
+reason = "spi_csn high holds armed's clear off; when spi_csn rises and releases the clear, armed's data input is the synchronised spi_csn, still low for two core cycles, so armed keeps its value and is set only through the synchroniser"
 
 [[crossing]]
 scheme = "qualified"
