@@ -50,11 +50,14 @@ report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
 # Event port registers
-# This extraction and OpenROAD's part by about 0.1 ns at the event port,
-# whose registers sit on two trees: after a repair to 0.15 ns, evt_data[5]
-# read 0.049 ns in OpenROAD. The registers behind the port, the chains'
-# first scan flops among them, get that much more hold uncertainty in this
-# session, so that the repair below leaves them 0.2 ns here.
+# This extraction gives the clock trees less delay than OpenROAD's does at the
+# fast corner (at chain 1's first scan flop the clock arrived at 1.397 ns
+# here and at 1.659 ns in OpenROAD), while the data paths agree. Between
+# registers the two trees' errors cancel, but a path from an input port has
+# no launching tree, so its hold reads that much better here: evt_data[1]
+# read 0.269 ns here and 0.002 ns in OpenROAD. The registers behind the
+# event port, the chains' first scan flops among them, therefore get 0.3 ns
+# more hold uncertainty in this session.
 set event_clock_pins {}
 set event_registers [get_cells {u_core.u_evt_intake.capture_*}]
 foreach pin [get_fanout -from [get_ports {evt_data[*] evt_valid}] -endpoints_only] {
@@ -69,7 +72,7 @@ foreach register [lsort -unique [lmap cell $event_registers { get_full_name $cel
 puts "Event port registers: [llength $event_clock_pins]"
 foreach mode {func shift capture} {
   set_mode $mode
-  set_clock_uncertainty -hold 0.15 $event_clock_pins
+  set_clock_uncertainty -hold 0.35 $event_clock_pins
 }
 set_mode func
 
