@@ -92,6 +92,49 @@ proc point_along { path distance } {
   return [lrange $path end-1 end]
 }
 
+# Buffers on the scan clock pad nets
+# The functional SDC defines no scan clocks, so repair at placement buffers
+# the nets from the scan clock pads as data. A trunk built on such a buffer
+# starts wherever the buffer stands, and on the first layout the four scan
+# trunks came out 0.93 to 1.29 ns long that way. remove_buffers keeps a
+# buffer next to a port, so each one is taken out by hand: its loads move
+# to its input net and the buffer and its output net go.
+set removed 0
+for { set group 0 } { $group < 4 } { incr group } {
+  set pad_net [[[find_instance u_pad_scan_clk$group] findITerm p2c] getNet]
+  set found 1
+  while { $found } {
+    set found 0
+    foreach iterm [$pad_net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+        set out_net [[$inst findITerm X] getNet]
+        foreach load [$out_net getITerms] {
+          set load_inst [$load getInst]
+          if { $load_inst ne $inst } {
+            set kept [$load_inst isDoNotTouch]
+            $load_inst setDoNotTouch 0
+            $load disconnect
+            $load connect $pad_net
+            $load_inst setDoNotTouch $kept
+          }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+        incr removed
+        set found 1
+        break
+      }
+    }
+  }
+  foreach iterm [$pad_net getITerms] {
+    if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_mux2_2" } {
+      error "u_pad_scan_clk$group drives [[$iterm getInst] getName], not only test clock muxes"
+    }
+  }
+}
+puts "Buffers removed from the scan clock pad nets: $removed"
+
 set trunk_cell sg13g2_buf_16
 set trunk_step 800.0
 set inset 20.0
