@@ -103,7 +103,7 @@ module corr_lane
 
   // History, newest in position 0
   logic       history_clk;
-  logic       history_valid [MARKER_SYMBOLS];
+  logic       history_valid [MARKER_SYMBOLS-1:0];
   logic [3:0] history_value [MARKER_SYMBOLS];
 
   rtr_clock_gate u_history_gate (
