@@ -42,6 +42,11 @@ $(eval $(call content_stamp,synth,$(RTL_FILES) $(FLOW_SDC) constraints/owyhee_rt
 $(eval $(call content_stamp,floorplan,$(FLOOR_SCRIPTS)))
 $(eval $(call content_stamp,place,$(PLACE_SCRIPTS)))
 
+# The layout follows the netlist's content too, so a change of the sources
+# that leaves the netlist as it was reruns synthesis alone.
+$(eval $(call content_stamp,netlist,$(SYNTH_NETLIST)))
+$(call stamp,netlist): $(SYNTH_NETLIST)
+
 ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(ROUTER_EXE) \
@@ -63,7 +68,7 @@ $(SYNTH_NETLIST): $(call stamp,synth)
 	mkdir -p $(SYNTH_DIR)
 	$(RUN_SYNTHESIS)
 
-$(FLOW_REPORTS)/unit_cells.txt: $(SYNTH_NETLIST) flow/unit_cells.tcl
+$(FLOW_REPORTS)/unit_cells.txt: $(call stamp,netlist) flow/unit_cells.tcl
 	mkdir -p $(FLOW_REPORTS)
 	tclsh flow/unit_cells.tcl $(SYNTH_NETLIST) > $@
 
@@ -73,7 +78,7 @@ $(FLOW_SDC_ENTRY): $(FLOW_SDC)
 	mkdir -p $(FLOW_WORK)
 	echo "source $(FLOW_SDC)" > $@
 
-$(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(FLOW_SDC_ENTRY)
+$(FLOW_RESULTS)/1_synth.odb: $(call stamp,netlist) $(FLOW_SDC_ENTRY)
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 # Floorplan, macros, scan swap and power grid
