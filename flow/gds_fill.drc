@@ -9,21 +9,19 @@ threads(8)
 inside = input(39, 0).holes
 
 # Metal2
-# Bars of 1 by 4 um, 0.42 um from drawn Metal2, fit between the short
-# vertical wires of the logic, and bars of 0.4 by 1.2 um go into what these
-# leave. In the densest logic, south of the lower schedule banks, Metal2 then
-# covers about 26% of an 800 um window against the kit's 25%, where bars of
-# 1 by 4 um alone on a coarser grid gave 20%. The fill over the pad ring,
-# where the I/O cells leave Metal2 free, carries Metal2 over its minimum for
-# the die: kept inside the ring it reached 31.5% against 35%.
+# Bars of 1 by 4 um fit between the short vertical wires of the logic, and
+# squares of 1 um go into what these leave. Both keep the kit's filler width
+# of 1 um and space of 0.42 um to each other, and stand 0.63 um from drawn
+# Metal2. The fill over the pad ring, where the I/O cells leave Metal2 free,
+# carries Metal2 over its minimum density for the die.
 metal2 = input(10, 0) + input(10, 2)
 metal2_free = inside - metal2.sized(0.42.um) - input(10, 23) - input(10, 24) - input(160, 0).sized(1.um)
 bar = fill_pattern("Metal2_fill").shape(10, 22, box(0, 0, 1.um, 4.um))
-bar.origin(-0.2.um, -0.25.um).dim(1.4.um, 4.5.um)
-metal2_left = metal2_free.fill_with_left(bar, hstep(1.4.um), vstep(4.5.um))
-small_bar = fill_pattern("Metal2_fill_small").shape(10, 22, box(0, 0, 0.4.um, 1.2.um))
-small_bar.origin(-0.2.um, -0.2.um).dim(0.8.um, 1.6.um)
-metal2_left.fill(small_bar, hstep(0.8.um), vstep(1.6.um))
+bar.origin(-0.21.um, -0.21.um).dim(1.42.um, 4.42.um)
+metal2_left = metal2_free.fill_with_left(bar, hstep(1.42.um), vstep(4.42.um))
+square = fill_pattern("Metal2_fill_square").shape(10, 22, box(0, 0, 1.um, 1.um))
+square.origin(-0.21.um, -0.21.um).dim(1.42.um, 1.42.um)
+metal2_left.fill(square, hstep(1.42.um), vstep(1.42.um))
 
 # Activ and GatPoly
 # Device layers must not lie over a cell, so both fill only the ground that
