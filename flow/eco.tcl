@@ -1,8 +1,10 @@
-# Routed-design ECO: hold at the fast corner in all three modes
+# Routed-design ECO in all three modes: hold at the fast corner, then slew,
+# capacitance and fanout at the slow corner, one corner to a session
 
+set phase $::env(ECO_PHASE)
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The saved SDC names the slow library, so the modes' own files are read.
@@ -14,7 +16,7 @@ source [file join [file dirname [info script]] cts_modes.tcl]
 # misses at the inputs. Such nets are taken out of the parasitics.
 proc extract_for_timing { } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/6_0_eco.spef
+  set spef $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).spef
   write_spef $spef
   set unwired {}
   foreach net [[ord::get_db_block] getNets] {
@@ -49,42 +51,71 @@ extract_for_timing
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
-# Event port registers
-# This extraction gives the clock trees less delay than OpenROAD's does at the
-# fast corner (at chain 1's first scan flop the clock arrived at 1.397 ns
-# here and at 1.659 ns in OpenROAD), while the data paths agree. Between
-# registers the two trees' errors cancel, but a path from an input port has
-# no launching tree, so its hold reads that much better here: evt_data[1]
-# read 0.269 ns here and 0.002 ns in OpenROAD. The registers behind the
-# event port, the chains' first scan flops among them, therefore get 0.3 ns
-# more hold uncertainty in this session.
-set event_clock_pins {}
-set event_registers [get_cells {u_core.u_evt_intake.capture_*}]
-foreach pin [get_fanout -from [get_ports {evt_data[*] evt_valid}] -endpoints_only] {
-  lappend event_registers [get_cells -of_objects $pin]
-}
-foreach register [lsort -unique [lmap cell $event_registers { get_full_name $cell }]] {
-  set clock_pin [get_pins -quiet $register/CLK]
-  if { [llength $clock_pin] } {
-    lappend event_clock_pins $clock_pin
+if { $phase eq "hold" } {
+  # Event port registers
+  # This extraction gives the clock trees less delay than OpenROAD's does at the
+  # fast corner (at chain 1's first scan flop the clock arrived at 1.397 ns
+  # here and at 1.659 ns in OpenROAD), while the data paths agree. Between
+  # registers the two trees' errors cancel, but a path from an input port has
+  # no launching tree, so its hold reads that much better here: evt_data[1]
+  # read 0.269 ns here and 0.002 ns in OpenROAD. The registers behind the
+  # event port, the chains' first scan flops among them, therefore get 0.3 ns
+  # more hold uncertainty in this session.
+  set event_clock_pins {}
+  set event_registers [get_cells {u_core.u_evt_intake.capture_*}]
+  foreach pin [get_fanout -from [get_ports {evt_data[*] evt_valid}] -endpoints_only] {
+    lappend event_registers [get_cells -of_objects $pin]
   }
+  foreach register [lsort -unique [lmap cell $event_registers { get_full_name $cell }]] {
+    set clock_pin [get_pins -quiet $register/CLK]
+    if { [llength $clock_pin] } {
+      lappend event_clock_pins $clock_pin
+    }
+  }
+  puts "Event port registers: [llength $event_clock_pins]"
+  foreach mode {func shift capture} {
+    set_mode $mode
+    set_clock_uncertainty -hold 0.35 $event_clock_pins
+  }
+  set_mode func
 }
-puts "Event port registers: [llength $event_clock_pins]"
-foreach mode {func shift capture} {
-  set_mode $mode
-  set_clock_uncertainty -hold 0.35 $event_clock_pins
-}
-set_mode func
 
-# Hold repair
-# This runs with the fast corner alone, as sign-off times hold. With the slow
-# corner in the same session the fast one reads hold differently.
+# Repair
+# Hold runs with the fast corner alone, as sign-off times hold; with the slow
+# corner in the same session the fast one reads hold differently. Its
+# buffers load nets that only the slow corner's limits judge, so slew,
+# capacitance and fanout follow in a session of their own. Without it,
+# sign-off found nine pins over the slew limit at the slow corner and an
+# SRAM output at 66 fF for 64 (run 7).
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.1 -verbose
+if { $phase eq "hold" } {
+  repair_timing -hold -hold_margin 0.1 -verbose
+} else {
+  # The limits hold on the test controls' nets too, although every mode holds
+  # them constant, so their case analysis is lifted for this repair. Sign-off
+  # found the scan enable's inverters at 2.75 ns of slew for 2.51 (run 7). The
+  # margins cover what this extraction reads below sign-off's.
+  set held {func {scan_en 0 test_mode 0} shift {scan_en 1 test_mode 1} capture {scan_en 0 test_mode 1}}
+  dict for {mode ports} $held {
+    set_mode $mode
+    unset_case_analysis [get_ports [dict keys $ports]]
+  }
+  set_mode func
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+  # The modes' own values, as their SDC set them, for the reports below
+  dict for {mode ports} $held {
+    set_mode $mode
+    dict for {port value} $ports {
+      set_case_analysis $value [get_ports $port]
+    }
+  }
+  set_mode func
+}
 detailed_placement
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
@@ -92,7 +123,9 @@ check_placement
 extract_for_timing
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
+report_worst_slack -max -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 set_mode func
-orfs_write_db $::env(RESULTS_DIR)/6_0_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_0_eco.sdc
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc

@@ -31,7 +31,7 @@ stamp = $(STAMP_DIR)/$(1).sha1
 define content_stamp
 $(call stamp,$(1)): FORCE
 	@mkdir -p $(STAMP_DIR)
-	@sha1sum $(2) > $$@.new
+	@sha1sum $(2) | sed 's|$(FLOW_WORK)/||' > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 

@@ -70,12 +70,15 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 $(FLOW_REPORTS)/route_timing.txt: $(FLOW_RESULTS)/5_route.odb flow/route_report.tcl
 	$(call stage_timing,$<,$@,global,$(RUN_ROUTER))
 
-# Last repairs on the routed database. Hold is repaired with the fast corner
-# alone, as sign-off times it.
+# Last repairs on the routed database: hold with the fast corner alone, as
+# sign-off times it, then slew, capacitance and fanout with the slow one.
 eco: $(FLOW_RESULTS)/6_0_eco.odb
 
 $(FLOW_RESULTS)/6_0_eco.odb: $(FLOW_RESULTS)/5_route.odb $(call stamp,eco)
-	$(ROUTE_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco CORNERS=fast
+	ECO_PHASE=hold ECO_INPUT=5_route ECO_OUTPUT=6_0_eco_hold \
+	  $(ROUTE_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco_hold CORNERS=fast
+	ECO_PHASE=design ECO_INPUT=6_0_eco_hold ECO_OUTPUT=6_0_eco \
+	  $(ROUTE_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco CORNERS=slow
 
 # Metal fill in the database, so that the router's wires and the cells'
 # obstructions keep it clear; Activ and GatPoly are filled in the GDS.
