@@ -54,3 +54,30 @@ utilisation of the core by cells and SRAMs.
      - 0
      - not run
      - as run 2
+   * - 5, first layout from the current RTL (``r05_layout_current_rtl.rst``)
+     - ``bdf8478``
+     - GDS with fill and seal ring
+     - -0.257
+     - -0.593
+     - +0.049 (shift and capture)
+     - 0
+     - not run
+     - 44,285 cells after synthesis, hold buffers 8.31%
+   * - 6, repair margins and a trial sign-off run (``r06_trial_signoff.rst``)
+     - ``5225ea7``, judged at ``975df52``
+     - GDS, whole sign-off outside the project folder
+     - +0.024 (flow), -0.072 (sign-off)
+     - 0 (flow)
+     - +0.002
+     - 0
+     - M2Fil.a1 and M2Fil.b only
+     - hold buffers 6.85%
+   * - 7, matched scan trunks and the whole sign-off run (``r07_signoff.rst``)
+     - ``6462599``, judged at ``68981cf``
+     - GDS, whole sign-off
+     - +0.496 (flow), slack check passed
+     - 0
+     - +0.006
+     - 0
+     - see the record
+     - 52.0% utilisation, hold buffers 5.28%
