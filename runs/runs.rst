@@ -80,4 +80,4 @@ utilisation of the core by cells and SRAMs.
      - +0.006
      - 0
      - see the record
-     - 52.0% utilisation, hold buffers 5.28%
+     - 51.6% utilisation, hold buffers 5.28%
