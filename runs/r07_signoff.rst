@@ -47,6 +47,12 @@ Sign-off report
             (at most 64)
           (the same in shift and capture)
   OPEN  routing      5 of 6 items passed (top_layer, listed as a fault of the check)
+  drc   extra rules: M2Fil.a1 346,812 and M2Fil.b 1,112,870 markers, all
+        others 0; the main rules were stopped before they finished
+
+The DRC check had read the GDS before the Metal2 fill was drawn again, so
+its fill markers are those of the old fill. It was stopped once run 8 had
+started, to give run 8's DRC the cores.
 
 Causes and what followed
 ------------------------
