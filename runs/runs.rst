@@ -81,3 +81,12 @@ utilisation of the core by cells and SRAMs.
      - 0
      - see the record
      - 51.6% utilisation, hold buffers 5.28%
+   * - 8, slow-corner ECO session and the whole sign-off run (``r08_signoff.rst``)
+     - ``63c0fad``, judged at ``057d7a1``
+     - GDS, whole sign-off
+     - +0.496 (flow), slack check passed
+     - 0
+     - +0.006
+     - 0
+     - see the record
+     - 51.6% utilisation, hold buffers 5.28%
