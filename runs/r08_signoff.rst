@@ -41,6 +41,7 @@ Sign-off report
         equiv, crossings, coverage, macros, parasitics, corners,
         exceptions, constrained, clocks, sdc, gatesim, mutants, power, ir
   PASS  rtl          7 of 7 items passed
+  PASS  lvs          25 of 25 items passed
   PASS  electrical   28 of 28 items passed
   PASS  slack        51 of 51 items passed
   OPEN  routing      5 of 6 items passed (top_layer, listed as a fault of the check)
