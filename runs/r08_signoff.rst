@@ -42,9 +42,17 @@ Sign-off report
         exceptions, constrained, clocks, sdc, gatesim, mutants, power, ir
   PASS  rtl          7 of 7 items passed
   PASS  lvs          25 of 25 items passed
+  drc   not finished: the main rules (front end and back end, in tiles),
+        the density rules, the well rules and five of the six extra rule
+        sets finished with 0 markers (M2Fil.a1 and M2Fil.b among them); the
+        first extra set (181 front-end rules, flat on one thread) was still
+        running after 114 minutes when the session's records were written
   PASS  electrical   28 of 28 items passed
   PASS  slack        51 of 51 items passed
   OPEN  routing      5 of 6 items passed (top_layer, listed as a fault of the check)
 
-The slew and capacitance misses of run 7 are gone, and every timing item
-passes in all three modes at the three corners.
+The slew and capacitance misses of run 7 are gone, every timing item
+passes in all three modes at the three corners, and the redrawn Metal2 fill
+leaves no filler marker. The run has no verdict yet, because its DRC check
+had not finished. Nothing has failed in it but the routing item that is
+listed as a fault of the check.
