@@ -2,6 +2,10 @@
 include = "signoff/owyhee_rtr.limits.toml"
 design = "design.json"
 
+# The die is 3 mm square and its DRC extra rule sets run flat on one thread
+# each: every tool gets three times its usual time.
+patience = 3
+
 # The tester drives the four scan clocks from one time base with fixed offsets.
 related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
