@@ -164,12 +164,17 @@ module scan_tb;
     #20ns;
 
     // Flush
+    // A chain's scan-out is compared before every shift edge once the first
+    // bit shifted in has reached its last register, so over 2 MAX_LENGTH
+    // edges a chain of L registers shows 2 MAX_LENGTH - L bits: L for the
+    // longest chains, one more for each register that a chain has fewer.
     shift(2 * MAX_LENGTH);
     for (int chain = 0; chain < 8; chain++) begin
-      $display("Flush of chain %0d: %0d of %0d bits out in order", chain,
-               out_checked[chain] - out_failed[chain], out_checked[chain]);
-      if (out_checked[chain] < CHAIN_LENGTH[chain])
-        fail($sformatf("chain %0d: only %0d bits compared", chain, out_checked[chain]));
+      $display("Flush of chain %0d (%0d registers): %0d of %0d bits out in order", chain,
+               CHAIN_LENGTH[chain], out_checked[chain] - out_failed[chain], out_checked[chain]);
+      if (out_checked[chain] != 2 * MAX_LENGTH - CHAIN_LENGTH[chain])
+        fail($sformatf("chain %0d: %0d bits compared, expected %0d", chain, out_checked[chain],
+                       2 * MAX_LENGTH - CHAIN_LENGTH[chain]));
     end
     check_registers("after the flush");
 
