@@ -99,7 +99,7 @@
       "+test=workload",
       "+test=search_run42",
       "+test=search_window_all",
-      "+test=search_buffer",
+      "+test=search_buffer,marker_pairs",
       "+test=low_rate_dark",
       "+test=demap_fast",
       "+test=sweep",

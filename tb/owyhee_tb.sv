@@ -635,6 +635,7 @@ module owyhee_tb;
         "search_run42": test_search_run42();
         "search_window_all": test_search_window_all();
         "search_buffer": test_search_buffer();
+        "marker_pairs": test_marker_pairs();
         "low_rate_dark": test_low_rate_dark();
         "demap_fast": test_demap_fast();
         "sweep": test_sweep();

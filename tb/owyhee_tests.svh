@@ -589,6 +589,152 @@
     check_status(status_of(seg), seg);
   endtask
 
+  // Readout of a replay of the segment's searches, with one marker searched
+  // against another's epoch where swap_from is not -1
+  function automatic range_t replay_readout(segment seg, traffic plan, int swap_from, int swap_to);
+    rtr_range_model model;
+    search_t found;
+    range_t result;
+    range_t last;
+    int next;
+    u64 tx_tick[$];
+    u64 tx_epoch[$];
+
+    foreach (plan.words[tick])
+      if (event_kind(plan.words[tick]) == EVENT_MARKER) begin
+        tx_tick.push_back(tick);
+        tx_epoch.push_back(make_epoch(tick, int'(plan.words[tick][11:0])));
+      end
+    model = new(seg.settings.window_start, seg.settings.bin_shift, seg.settings.search_lag,
+                seg.settings.hist_markers);
+    next = 0;
+    last = '{default: 0};
+    foreach (seg.bank.markers[i]) begin
+      u64 epoch;
+      epoch = seg.bank.markers[(i == swap_from) ? swap_to : i].epoch;
+      while (next < tx_tick.size() && tx_tick[next] < epoch_coarse(seg.bank.markers[i].epoch)) begin
+        model.add_marker(tx_epoch[next]);
+        next++;
+      end
+      if (model.marker(epoch, found, result))
+        last = result;
+    end
+    return last;
+  endfunction
+
+  // marker_pairs: markers two symbols apart, so that the second waits behind
+  // the first's search and its packet behind the first's packet
+  task automatic test_marker_pairs();
+    random_source random;
+    settings_t s;
+    traffic plan;
+    segment seg;
+    range_t straight;
+    u64 frames[$];
+    u64 ends[$];
+    u64 tick;
+    u64 epoch;
+    int offset;
+    int pairs;
+
+    random = new(64'h9A12);
+    plan = new;
+    offset = 1;
+    power_up();
+
+    // The chip's counters start again here, while the driver's run on from
+    // any run before this one in the same simulation
+    u_events.photons = 0;
+    u_events.markers = 0;
+    u_events.errors = 0;
+    enable_intake();
+    calibrate();
+
+    // Alternating symbols make a marker that is whole again two symbols on,
+    // and at a threshold of 32 only the whole marker detects
+    s = ranging(random, 4.0, 256);
+    s.match_threshold = 32;
+    for (int k = 0; k < MARKER_SYMBOLS; k++)
+      s.marker_pattern[4*k +: 4] = (k % 2 == 0) ? 4'd3 : 4'd11;
+    s.window_start = 0;
+    s.nco_load_tick = load_tick_after(s, 8, 400);
+    if (s.nco_load_tick < now() + 5700)
+      s.nco_load_tick = now() + 5700;
+
+    // Pairs in the second and third frames and in the last, so that the
+    // first of a pair is searched with either of the matcher's two
+    // alternating marker registers
+    seg = new("marker_pairs", s, 8);
+    seg.first_tick = now();
+    frame_ends(seg, 5, 240, frames);
+    foreach (frames[k]) begin
+      ends.push_back(frames[k]);
+      if (k == 1 || k == 2 || k == 4)
+        ends.push_back(frames[k] + 2);
+    end
+    far_end(plan, seg, offset, ends, ends[$] + 8, 0, random);
+
+    // A burst of 1,024 outside every window, so that every search starts at
+    // W - 1024 and reaches the newest entry in its last cycle
+    tick = received_tick(seg, frames[0], offset) - 5423;
+    for (int i = 0; i < 1024; i++)
+      plan.tx_marker(tick + u64'(i), random.below(4096));
+
+    // One transmit marker 200.5 ticks ahead of each frame's first marker,
+    // which its pair partner sees 8 ticks further
+    foreach (frames[k]) begin
+      epoch = seg.nco.boundary_epoch(frames[k] + 1) + u64'(offset) * seg.nco.slot_period() - 200 * 4096 - 2048;
+      if (plan.busy(epoch_coarse(epoch))) begin
+        $display("ERROR plan marker_pairs: tick %0d is taken", epoch_coarse(epoch));
+        plan_errors++;
+      end else
+        plan.tx_marker(epoch_coarse(epoch), epoch_fine(epoch));
+    end
+
+    seg.last_tick = epoch_coarse(seg.nco.boundary_epoch(ends[$] + 10));
+    seg.predict(plan);
+    if (seg.detections() != 8 || seg.searches.size() != 8 || seg.dropped != 0 || seg.range_packets.size() != 1) begin
+      $display("ERROR plan marker_pairs: %0d detections, %0d searches, %0d drops, %0d readouts", seg.detections(),
+               seg.searches.size(), seg.dropped, seg.range_packets.size());
+      plan_errors++;
+    end
+
+    // Each pair's second packet is ready before the first's 11 words are
+    // out, and the readout shows a first search made with the second's epoch
+    straight = replay_readout(seg, plan, -1, -1);
+    pairs = 0;
+    for (int i = 0; i + 1 < seg.detections(); i++)
+      if (seg.bank.markers[i + 1].strobe == seg.bank.markers[i].strobe + 2) begin
+        range_t swapped;
+        pairs++;
+        if (seg.detect_lo[i + 1] - seg.detect_lo[i] >= 11) begin
+          $display("ERROR plan marker_pairs: markers %0d and %0d are %0d ticks apart", i, i + 1,
+                   seg.detect_lo[i + 1] - seg.detect_lo[i]);
+          plan_errors++;
+        end
+        swapped = replay_readout(seg, plan, i, i + 1);
+        if (swapped.peak_bin == straight.peak_bin && swapped.peak_count == straight.peak_count &&
+            swapped.mean_residual == straight.mean_residual) begin
+          $display("ERROR plan marker_pairs: the readout does not tell marker %0d from marker %0d", i, i + 1);
+          plan_errors++;
+        end
+      end
+    if (pairs != 3) begin
+      $display("ERROR plan marker_pairs: %0d pairs planned", pairs);
+      plan_errors++;
+    end
+    $display("marker_pairs: peak bin %0d, count %0d, mean residual %0d", straight.peak_bin, straight.peak_count,
+             straight.mean_residual);
+
+    expect_segment(seg);
+    offer(plan);
+    load_and_start(s);
+    wait_tick(seg.last_tick);
+    drain(3000);
+    summary(seg);
+    check_status(status_of(seg), seg);
+  endtask
+
   // low_rate_dark: sparse photons, long dark stretches, erased marker symbols
   task automatic test_low_rate_dark();
     random_source random;
