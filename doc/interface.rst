@@ -692,6 +692,12 @@ search_buffer          starts at each remainder modulo 4, 256 cycles
                        each, a search reaching entries that the search
                        before left in the write buffer, a stolen cycle
                        and a dropped marker
+marker_pairs           pairs of markers eight cycles apart, so that a
+                       marker packet waits behind the one before it and
+                       each search of a pair keeps its own epoch, every
+                       packet and one histogram readout exact, run after
+                       search_buffer in the same simulation
+                       (``+test=search_buffer,marker_pairs``)
 low_rate_dark          low photon rate with long dark stretches, exact
                        received marker epochs
 demap_fast             one symbol per tick, exact slots and symbols
