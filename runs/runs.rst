@@ -90,3 +90,17 @@ utilisation of the core by cells and SRAMs.
      - 0
      - see the record
      - 51.6% utilisation, hold buffers 5.28%
+   * - 9, the whole sign-off run with every rule set finished (``r09_signoff.rst``)
+     - ``63c0fad``, judged at ``7d918ac``
+     - GDS, whole sign-off, ``SIGNOFF OPEN`` on the listed routing item only
+     - +0.627 (sign-off)
+     - 0
+     - +0.106 (sign-off, shift and capture)
+     - 0
+     - 0 markers, 863 rules and density
+     - 51.6% utilisation, hold buffers 5.28%
+
+``signoff.csv`` holds the main figures of run 9 as ``signoff run --record``
+wrote them. The sign-off command's record check holds every later whole run
+to within 2% of them, so the file is written again by such a run after a
+change that moves them.
