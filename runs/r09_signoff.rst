@@ -76,7 +76,12 @@ Not run or not judged
 
 * The record check compared nothing, since this run wrote the file it
   compares against.
-* The mutants check ran on the bench of ``7d918ac``. The control set's
-  two survivors of this run (100 and 101) are caught by the
-  ``marker_pairs`` run added afterwards (commit ``4e5e98b``).
+* The mutants check ran on the bench of ``7d918ac``, where the control
+  set caught 18 of 20. Its two survivors (100 and 101) are caught by the
+  ``marker_pairs`` run added afterwards (commit ``4e5e98b``). The lock,
+  design, bench, coverage, mutants and gate-level checks were then run
+  again on commit ``15e18a4``: all six passed, with the control set at 20
+  of 20, the main set at 27 of 30, coverage unchanged (99.594% lines,
+  98.339% branches) and the new run passing on the synthesized and final
+  netlists from three random starts and from all ones.
 * The routing item ``top_layer`` stays open as a fault of the check.
