@@ -94,3 +94,9 @@ min = 16384
 figure = "intake_rate"
 value = "bench_intake_events / bench_intake_cycles"
 min = 1.0
+
+# Outline, fixed at RTL freeze: 52% utilisation of a square core by cells
+# and SRAMs, with the pad ring, bond pads and seal ring around it
+[[goal]]
+figure = "die_area_um2"
+max = 9283000
