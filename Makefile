@@ -16,7 +16,7 @@ include flow/views.mk
 .PHONY: help test ci bench mutants early check-floorplan xcheck signoff clean
 
 help:
-	@echo "make test        checks run in CI: lock, design, bench, mutants, flow to placement, equivalence, early sign-off, floorplan check"
+	@echo "make test        checks run in CI: lock, design, bench, coverage, mutants, flow to placement, equivalence, early sign-off, floorplan check"
 	@echo "make signoff     every level from a clean checkout to GDS, the own checks and the hand-off views, then the whole sign-off run"
 	@echo "make views       hand-off views of the finished chip in build/views"
 
@@ -25,7 +25,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+	signoff run $(CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mutants
 
 # Constraints and taps on the placed design
 early: place
@@ -40,10 +40,17 @@ xcheck:
 
 test ci: mutants ci-flow early check-floorplan
 
-# Every level from a clean checkout to GDS, then the whole sign-off run and
-# the project's own checks
-signoff: gds clock-check check-scan-chains scan-sim xcheck ir-func ir-shift ir-maps views
-	signoff run $(CONFIG)
+# Every level from a clean checkout to GDS, the project's own checks and the
+# views, then the whole sign-off run, which writes its figures to
+# runs/signoff.csv. DRC takes most of its time and runs beside the rest.
+# Static IR comes last, so that the functional load is the sign-off's
+# workload run rather than an estimate.
+SIGNOFF_THREADS := 12
+
+signoff: gds clock-check check-scan-chains scan-sim xcheck views
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --record; status=$$?; \
+	$(MAKE) --no-print-directory ir-func ir-shift ir-maps || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
