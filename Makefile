@@ -13,10 +13,10 @@ include scripts/power/power.mk
 include tests/unit/unit.mk
 include flow/views.mk
 
-.PHONY: help test ci bench mutants early check-floorplan xcheck signoff clean
+.PHONY: help test ci bench mutants mutant-proofs early check-floorplan xcheck signoff clean
 
 help:
-	@echo "make test        checks run in CI: lock, design, bench, coverage, mutants, flow to placement, equivalence, early sign-off, floorplan check"
+	@echo "make test        checks run in CI: lock, design, bench, coverage, mutants, mutant proofs, flow to placement, equivalence, early sign-off, floorplan check"
 	@echo "make signoff     every level from a clean checkout to GDS, the own checks and the hand-off views, then the whole sign-off run"
 	@echo "make views       hand-off views of the finished chip in build/views"
 
@@ -26,6 +26,10 @@ bench:
 
 mutants:
 	signoff run $(CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mutants
+
+# Proofs that the bench's surviving mutants change no output
+mutant-proofs:
+	tests/mutants/run.sh
 
 # Constraints and taps on the placed design
 early: place
@@ -38,7 +42,7 @@ check-floorplan: place
 xcheck:
 	tools/xcheck.sh
 
-test ci: mutants ci-flow early check-floorplan
+test ci: mutants mutant-proofs ci-flow early check-floorplan
 
 # Every level from a clean checkout to GDS, the project's own checks and the
 # views, then the whole sign-off run, which writes its figures to
