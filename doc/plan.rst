@@ -8,9 +8,10 @@ fine time. The chip places every event on a 60-bit timeline, demaps
 photons into 16-PPM symbols, finds the 32-symbol frame marker, matches each
 received marker against the schedule of transmit markers, and reports
 round-trip range, delay rate and clock offset on a 16-bit result port. It
-is one flat IHP SG13G2 chip at 100 MHz, about 31,000 cells, six SRAMs and a
-68-pad ring. Everything seen at the pins and registers is specified in
-*Owyhee-RTR interface*, and this plan explains how we build it.
+is one flat IHP SG13G2 chip at 100 MHz, about 44,000 cells at 8 correlator
+lanes, six SRAMs and a 68-pad ring. Everything seen at the pins and
+registers is specified in *Owyhee-RTR interface*, and this plan explains
+how we build it.
 
 Data flow
 ---------
@@ -219,24 +220,67 @@ delay to hold at the pins with a minimum output delay of 0.
 Floorplan
 ---------
 
+The sizes in this section and under *Size by unit* are those of the run 8
+layout, judged by sign-off run 9. They are printed by
+``scripts/plan_sizes.tcl`` from the layout's final DEF, its synthesized and
+final netlists and its clock tree report, and can be printed again for any
+later layout::
+
+  SIZES_DEF=build/flow/results/ihp-sg13g2/owyhee_rtr/base/6_final.def \
+  SIZES_SYNTH_NETLIST=build/flow/synth/owyhee_rtr.v \
+  SIZES_FINAL_NETLIST=build/flow/results/ihp-sg13g2/owyhee_rtr/base/6_final.v \
+  SIZES_CLOCK_REPORT=build/flow/reports/clock_tree.txt \
+  openroad -no_splash -exit scripts/plan_sizes.tcl
+
 Size
 ~~~~
+
+The core is sized so that cells and SRAMs fill 52% of it once scan, the
+clock tree and repair are in. Before layout we allowed 1.126 mm² of cells
+(synthesis, 14.5 um² more for each scan register and 18% for the tree and
+repair, as derived in ``flow/config.mk``), which with 1.584 mm² of SRAMs
+needs 5.21 mm², a square of 2,283 um. That is 604 rows of 3.78 um by
+4,757 sites of 0.48 um.
+
+Synthesis gives 0.805 mm² of cells with 9,543 registers. The scan
+registers add 0.139 mm², the clock tree, the hold buffers and timing and
+slew repair add 0.161 mm², and the rest of the netlist ends 0.010 mm²
+smaller than synthesized. The layout then holds 1.095 mm² of cells (fill
+left out), and utilisation is 51.4%.
 
 =================================================  ===============
 Item                                               Area
 =================================================  ===============
-standard cells after scan, clock tree and repair   0.80 mm²
+standard cells after synthesis                     0.805 mm²
+standard cells in the layout, 60,144 cells         1.095 mm²
 four schedule banks, 784.48 x 336.46 um each       1.056 mm²
 two histogram macros, 685.49 x 385.37 um each      0.528 mm²
-total                                              2.38 mm²
-core at 52% utilisation                            4.59 mm²
+cells and SRAMs                                    2.679 mm²
+core, 2,283.36 x 2,283.12 um                       5.213 mm²
+utilisation                                        51.4%
+die, 3,046.74 um square                            9.283 mm²
 =================================================  ===============
 
-A square core of 4.59 mm² is 2.14 mm on a side (2,143 um, 567 rows). Around
-it, each side carries 60 um of core ring, 180 um of pads, 70 um of bond
-pads and 70 um to the seal ring, so the die is about 2.91 mm square. East
-carries the most pads, 24 over a span of 2.27 mm between the corner
-cells, a pitch of 94 um for 80 um pads.
+Around the core, each side carries 61.6 um for the core ring and its
+joints to the pads, 180 um of pads, 70 um of bond pads and 70 um to the
+seal ring, 381.6 um in all. The core's corner sits on the site and row
+grid, so the die edge lies 381.60 um (west) to 381.84 um (north) from the
+core, and the die is 3,046.74 um square.
+
+The pads of each side are spread evenly between the corner cells, whose
+inner edges are 2,406 um apart on every side, and are placed on whole
+microns, so neighbouring centres lie within 1 um of the pitch below. East
+carries the most pads and the tightest pitch, which leaves about 20 um
+between its 80 um pads.
+
+=====  ====  ======  ===========  =============  ==========
+Side   Pads  Signal  VDD and VSS  IOVDD, IOVSS   Pitch
+=====  ====  ======  ===========  =============  ==========
+south  13    9       4            0              185.08 um
+west   16    10      4            2              150.38 um
+north  15    11      2            2              160.40 um
+east   24    18      2            4              100.25 um
+=====  ====  ======  ===========  =============  ==========
 
 Placement
 ~~~~~~~~~
@@ -256,18 +300,41 @@ Placement
    +------------------------------------------------+
    core_clk and event port at the SW corner
 
-The four schedule banks form a 2x2 block at the centre, 60 um apart, with
-the lower pair mirrored so that all four pin edges face a 120 um channel.
-The range matcher's compare lanes sit in that channel, so the 256-bit
-schedule bus never crosses a macro, whose obstructions block Metal1 to
-Metal4. The histogram pair sits 110 um above the upper banks with its pins
-facing its update and readout logic. The block is about 1.63 mm wide and
-1.29 mm tall. With the banks centred in the core, that leaves about 0.26 mm
-on each side, 0.68 mm below and 0.18 mm above for the lanes, the intake,
-the demapper and the registers. The lanes fill the west strip
-and the south band next to the demapper. SPI and the registers sit at the
-NW corner under their pins, and the result formatter on the east edge under
-the result pads.
+The four schedule banks form a 2x2 block at the centre, with the lower pair
+mirrored so that all four pin edges face one channel. The range matcher's
+compare lanes sit in that channel, so the 256-bit schedule bus never
+crosses a macro, whose obstructions block Metal1 to Metal4. The histogram
+pair sits above the upper banks with its pins facing its update and
+readout logic. The macro script asks for 60 um between the columns, a
+120 um channel and a 110 um band under the histograms, and snaps each
+macro to the site and row grid, which gives the gaps below.
+
+==========  ====================================  ======  ====================
+Macro       Instance                              Orient  Lower left (um)
+==========  ====================================  ======  ====================
+SCHED 0     ``u_sched_store.g_bank[0]``           MX      709.38, 1,126.44
+SCHED 1     ``u_sched_store.g_bank[1]``           MX      1,553.70, 1,126.44
+SCHED 2     ``u_sched_store.g_bank[2]``           R0      709.38, 1,583.82
+SCHED 3     ``u_sched_store.g_bank[3]``           R0      1,553.70, 1,583.82
+HIST A      ``u_range_match.u_hist.g_half[0]``    R0      807.92, 2,029.86
+HIST B      ``u_range_match.u_hist.g_half[1]``    R0      1,553.36, 2,029.86
+==========  ====================================  ======  ====================
+
+=================================================  ===========
+Gap                                                Width
+=================================================  ===========
+between the bank columns                           59.84 um
+between the histograms                             59.95 um
+compare channel, lower to upper banks              120.92 um
+update band, upper banks to histograms             109.58 um
+=================================================  ===========
+
+The block is 1,628.80 um wide and 1,288.79 um tall. With the banks centred
+in the core, that leaves 0.33 mm on the west and on the east, 0.74 mm
+below and 0.25 mm above for the lanes, the intake, the demapper and the
+registers. The lanes fill the west strip and the south band next to the
+demapper. SPI and the registers sit at the NW corner under their pins, and
+the result formatter on the east edge under the result pads.
 
 Clock tree
 ----------
@@ -276,17 +343,56 @@ Clock tree
 3.5 ns of the pad, with at most 0.6 ns of skew in each domain and each
 shift group. We run a buffered trunk with a non-default rule on Metal4 and
 Metal5 from the pad to the core centre, where the test clock muxes of all
-four groups sit, and build the four group trees from there. Our estimate
-at the slow corner, before any layout, is 0.37 ns for the pad, about 0.7 ns
-for 2.9 mm of buffered trunk, 0.2 ns for the mux, about 1.5 ns for a tree
-over the whole core and 0.2 ns for a clock gate. That is 3.0 ns in all and
-leaves 0.5 ns.
+four groups sit, and build the four group trees from there.
+
+Before any layout we estimated the delay at the slow corner part by part.
+The run 8 layout, extracted at the slow corner, is set beside it. The
+layout's clock report gives the trunk from the pad to the mux and the
+whole delay to each register, so the mux, the tree and the clock gates are
+measured only together. The trunk lengths are the Manhattan distances from
+the pad through the trunk's three buffers to the muxes.
+
+====================================  ===================  =============================
+Part                                  Estimate             Run 8 layout
+====================================  ===================  =============================
+pad and trunk to the test clock mux   1.07 ns (0.37 ns     0.919 to 0.950 ns over 1.89
+                                      pad, 0.7 ns for      to 2.46 mm (``core_clk``
+                                      2.9 mm of trunk)     0.932 ns, 2.45 mm)
+mux, tree and clock gate              1.9 ns               up to 1.95 ns (``core_clk``
+                                                           insertion less its trunk)
+pad to register                       3.0 ns               2.481 to 2.885 ns, and
+                                                           3.445 ns at one register
+margin to 3.5 ns                      0.5 ns               0.615 ns, and 0.055 ns at
+                                                           that register
+====================================  ===================  =============================
+
+==============================  =======  =========  ===============  ==========
+Clock                           Mode     Registers  Insertion (ns)   Skew (ns)
+==============================  =======  =========  ===============  ==========
+``core_clk``                    func     9,128      2.526 to 2.880   0.354
+``evt_clk``                     func     349        2.481 to 2.705   0.224
+``spi_sclk``, rising edge       func     65         2.690 to 2.850   0.160
+``spi_sclk``, falling edge      func     1          3.445            0
+``scan_clk0``                   shift    2,386      2.585 to 2.885   0.300
+``scan_clk1``                   shift    2,386      2.498 to 2.799   0.300
+``scan_clk2``                   shift    2,386      2.617 to 2.863   0.246
+``scan_clk3``                   shift    2,385      2.530 to 2.837   0.306
+==============================  =======  =========  ===============  ==========
+
+The one register on the falling edge of ``spi_sclk`` is the SPI slave's
+``spi_miso``, clocked through an inverter and a clock mux of its own. It
+is the only register near the limit. In shift it takes the rising edge of
+its group's scan clock, at 2.677 ns.
 
 The four scan clock trunks from the north pads to the centre are matched,
-because their skew is the skew between groups at capture. The ``evt_clk``
-tree stays local to the event pads at the SW corner, and ``spi_sclk``
-local to the NW corner. ``res_clk`` leaves from the root of shift group 3
-through its own output pad.
+because their skew is the skew between groups at capture. They measure
+0.933 to 0.941 ns from pad to mux. The ``evt_clk`` tree stays local to the
+event pads at the SW corner, and ``spi_sclk`` local to the NW corner.
+``res_clk`` is taken from group 3's core tree and runs on a trunk of its
+own to its output pad. The tree builder counts the trunk's first buffer as
+one of that tree's sinks, so the clock leaves from a leaf buffer rather
+than from the mux, and the result data meet hold at the pins through the
+delay cells that hold repair puts on them.
 
 Power grid
 ----------
@@ -307,18 +413,84 @@ group edge), and its drop, scaled by 1.25, is checked by our own script.
 Size by unit
 ------------
 
-======================================  ===================
-Unit                                    Estimated cells
-======================================  ===================
-evt_intake                              1,500
-sched_store                             800
-slot_demap                              3,000
-corr_bank, 16 lanes                     13,000 to 19,000
-range_match with histogram              4,500
-dr_loop and offset_est                  2,500
-spi_regs and result_tx                  2,500
-======================================  ===================
+We first estimated 31,000 cells, with the correlator lanes the
+largest part (13,000 to 19,000 at 16 lanes), the demapper at 3,000 and the
+range matcher with its histogram at 4,500. ``NUM_LANES`` was to be set at
+the first synthesis, within 8 to 24, to come nearest 31,000 cells.
 
-``NUM_LANES`` is set at the first synthesis, within 8 to 24, to come
-nearest 31,000 cells. Every lane shortens acquisition, because a sweep
-covers ``min(64, 16 + G)`` alignments ``NUM_LANES`` at a time.
+The first synthesis (run 1, 16 lanes, with the correlator still in
+progress) counted 49,184 cells and 634 cells a lane. Every lane above 8
+takes the count further from 31,000, so ``NUM_LANES`` is 8 and the planned
+size is corrected to about 44,000 cells. The table gives each unit's cells
+as the flow counts them (``flow/unit_cells.tcl``), after the first
+synthesis, in the synthesized netlist and in the final netlist of run 8,
+with the unit's cell area in the layout. A unit's count includes its
+SRAMs, and its area leaves them out. The final netlist's top level is
+split by the layout's cell names, and the layout adds 20 antenna diodes
+to it.
+
+==============================  ========  =========  ========  ==========  =====
+Unit                            Run 1,    Synthesis  Final     Area        Share
+                                16 lanes                       (mm²)
+==============================  ========  =========  ========  ==========  =====
+range_match                     10,483    10,504     10,316    0.239       21.8%
+slot_demap                      10,305    10,228     9,782     0.148       13.5%
+corr_bank                       13,886    8,969      8,710     0.207       18.9%
+corr_bank, its lanes alone      16 x 634  8 x 661    5,289     0.137       12.5%
+sched_store                     4,468     4,474      4,786     0.102       9.3%
+evt_intake                      2,062     2,054      2,044     0.065       6.0%
+spi_regs                        2,185     2,196      2,042     0.063       5.7%
+offset_est                      2,332     2,338      2,281     0.041       3.8%
+dr_loop                         2,009     2,032      1,938     0.033       3.0%
+result_tx                       1,022     1,020      953       0.033       3.0%
+clock muxes, resets, glue       432       402        229       0.002       0.2%
+clock tree                                           2,454     0.040       3.6%
+hold buffers                                         6,065     0.058       5.3%
+timing and slew repair                               8,530     0.064       5.8%
+total                           49,184    44,217     60,130    1.095
+==============================  ========  =========  ========  ==========  =====
+
+The sign-off size check counts 44,259 cells after synthesis by its own
+rule, 41,985 with buffers and ties aside, against its limit of 93,000.
+
+The lanes do not dominate the area at this size. The range matcher and
+the demapper do, and together they hold 20,732 of the 44,217 synthesized cells
+and 35% of the cell area in the layout, against about 5,290 cells and
+12.5% for the eight lanes. A lane is small because it keeps 190
+registers, most of them its 32-symbol history of 4-bit values, and counts
+matches over 32 positions.
+
+The range matcher holds 2,612 registers, more than any other unit, because
+it keeps wide words in flight at four epochs a cycle. The cell counts below
+are those of the layout.
+
+
+* The hit queue holds 32 hits of a 10-bit bin and a 12-bit residual
+  (704 bits), filled four at a time through a packer and read through a
+  32-way select. It takes 1,878 cells.
+* The group FIFO holds seven compared groups of 94 bits (658 bits) behind
+  a seven-way select, in 1,618 cells.
+* The four compare lanes each subtract a 60-bit epoch from the marker,
+  hold the 60-bit difference (240 bits) and shift it by a 5-bit amount for
+  the bin and the residual, in 1,817 cells.
+* Four more 60-bit registers hold the waiting marker, the markers of two
+  searches less the window start, and the marker of the read in compare.
+* The histogram's update with forwarding, its readout with the peak scan,
+  and the serial divider for the mean residual take 3,431 cells.
+
+The demapper has only 971 registers, 432 of them the phase of the last
+nine ticks. It is large because its logic is wide arithmetic and selects:
+
+* The fine-time product ``rate * f``, 33 by 12 bits in two 33 by 6-bit
+  halves, and the 60-bit sum of the phase and both halves.
+* The slot product ``frac * S``, 32 by 6 bits.
+* The boundary's exact product ``d * SYMBOL_PERIOD``, 33 by 32 bits, built
+  as four 33 by 8-bit partial products and a 65-bit sum of four terms. Run
+  1 put this product at about 4,500 cells.
+* The select of the phase at the photon's tick from nine 48-bit entries,
+  and the 48-bit subtractions that place the boundary.
+
+Every lane shortens acquisition, because a sweep covers
+``min(64, 16 + G)`` alignments ``NUM_LANES`` at a time. At 8 lanes a sweep
+of the nominal 20 alignments takes three marker periods and a sweep of 64
+takes eight.
