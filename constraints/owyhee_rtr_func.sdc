@@ -10,8 +10,8 @@ create_clock -name evt_clk -period 10.0 [get_ports evt_clk]
 create_clock -name spi_sclk -period 100.0 [get_ports spi_sclk]
 
 # Forwarded result clock
-# res_clk leaves from the root of shift group 3 through its own output pad,
-# so the result data are timed against its edge at the pin.
+# res_clk leaves from a leaf of group 3's core tree through its own output
+# pad, so the result data are timed against its edge at the pin.
 create_generated_clock -name res_clk -source [get_ports core_clk] -divide_by 1 [get_ports res_clk]
 
 # Mode selection

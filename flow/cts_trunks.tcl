@@ -174,10 +174,11 @@ for { set group 0 } { $group < 4 } { incr group } {
 }
 
 # Forwarded result clock
-# res_clk leaves from group 3's core mux, ahead of the tree, and runs east
-# through the channel and down the east strip to its pad beside the result
-# registers. Taking it ahead of the tree gives the result data their hold
-# margin at the pins.
+# res_clk starts at group 3's core mux and runs east through the channel
+# and down the east strip to its pad beside the result registers. The tree
+# builder later counts the trunk's first buffer as a sink of group 3's tree,
+# so the clock leaves from a leaf buffer, and hold repair gives the result
+# data their margin at the pins.
 set res_pad [find_instance u_pad_res_clk]
 set mux_out [[find_instance "u_core.g_clock_mux\\\[3\\\].u_core_mux.u_mux"] findITerm X]
 lassign [pin_center [$mux_out getInst] X] x0 y0
