@@ -62,8 +62,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS = 1
 # Setup after extraction read up to 0.42 ns worse than the global-route
 # repair's estimate (offset_est's drift sum), so repairs keep 0.4 ns in hand.
-# Hold is repaired to 0.1 ns. At 0.15 ns a quarter of the 8,301 hold buffers
-# only raised paths that the fast corner alone already read above 0.1 ns.
+# Hold is repaired to 0.1 ns, here and in the ECO. At 0.15 ns a quarter of
+# the 8,301 hold buffers only raised paths that the fast corner alone
+# already read above 0.1 ns. Sign-off and the final report read the worst
+# hold end at 0.106 ns, and the kit's newer cell Liberty, with pin
+# capacitance ranges, reads it 0.1 ns lower but still above zero.
 export SETUP_SLACK_MARGIN = 0.4
 export HOLD_SLACK_MARGIN = 0.1
 

@@ -11,9 +11,10 @@ if { [info exists ::env(CLOCK_MAX_SKEW)] } {
 set mode $::env(CLOCK_MODE)
 
 # Slow corner views
+# The cells' Liberty is the platform's copy, which sign-off reads too.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set refs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $refs/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $refs/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 read_liberty $refs/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $refs/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -41,6 +42,8 @@ source $platform/setRC.tcl
 if { ![string match *.odb $::env(CLOCK_DESIGN)] } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  # Slow corner capacitance, scaled as sign-off scales it
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
   set spef [file rootname $::env(CLOCK_DESIGN)]_clock_$mode.spef
   write_spef $spef
   read_spef $spef

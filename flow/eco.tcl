@@ -90,7 +90,7 @@ if { $phase eq "hold" } {
 remove_fillers
 global_route -start_incremental
 if { $phase eq "hold" } {
-  repair_timing -hold -hold_margin 0.1 -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 } else {
   # The limits hold on the test controls' nets too, although every mode holds
   # them constant, so their case analysis is lifted for this repair. Sign-off

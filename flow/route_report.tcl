@@ -6,14 +6,20 @@ set refs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 # Views of the corner
+# The cells' Liberty is the platform's copy, which the repairs and sign-off
+# read. The kit's newer copy gives pin capacitances as ranges, and the timer
+# then loads early paths with the low end and late ones with the high end,
+# which read the worst shift hold 0.1 ns below sign-off.
 if { $corner eq "slow" } {
-  set cells $refs/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  set cells $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
   set pads $refs/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
   set sram_corner slow_1p08V_125C
+  set cap_scale 1.12
 } else {
-  set cells $refs/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  set cells $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
   set pads $refs/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
   set sram_corner fast_1p32V_m55C
+  set cap_scale 0.88
 }
 read_liberty $cells
 read_liberty $pads
@@ -49,6 +55,8 @@ switch $::env(REPORT_PARASITICS) {
   extracted {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    # Capacitance of the corner, scaled as sign-off scales it
+    adjust_rc -cc_factor $cap_scale -gndc_factor $cap_scale
     set spef [file rootname $::env(REPORT_OUT)]_$mode$corner.spef
     write_spef $spef
     read_spef $spef
