@@ -39,6 +39,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_SRC)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SRC)/macro_place.tcl
 export MACRO_PLACE_HALO = 0 0
 export PDN_TCL = $(FLOW_SRC)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SRC)/pad_joints.tcl
 
 # Placement
 # Timing-driven global placement runs with the scan flops already in, since

@@ -17,7 +17,7 @@ PLACED_DEF := $(FLOW_WORK)/placed.def
 GLOBAL_PLACED_DEF := $(FLOW_WORK)/global_placed.def
 CI_NETLIST := $(FLOW_WORK)/equivalence/netlist/$(DESIGN_TOP).v
 
-FLOOR_SCRIPTS := $(addprefix flow/,config.mk keep_clock_muxes.tcl pad_ring.tcl tracks.tcl scan_swap.tcl macro_place.tcl pdn.tcl)
+FLOOR_SCRIPTS := $(addprefix flow/,config.mk keep_clock_muxes.tcl pad_ring.tcl tracks.tcl scan_swap.tcl macro_place.tcl pdn.tcl pad_joints.tcl)
 PLACE_SCRIPTS := flow/scan_stitch.tcl
 
 # Stage inputs by content

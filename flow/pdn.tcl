@@ -11,7 +11,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# The ring joins the pad ring's core supply bus, which the VDD and VSS pads feed.
+# The ring joins the pad ring's core supply bus, which the VDD and VSS pads
+# feed, and every supply pad gets a strap of its own in pad_joints.tcl.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
   -core_offsets 6.0 -connect_to_pads
