@@ -95,15 +95,19 @@ if { [llength $banks] == 4 && [llength $histograms] == 2 } {
   foreach bank $upper {
     check { [$bank getOrient] eq "R0" } "upper bank [$bank getName] is R0, pins down: [$bank getOrient]"
   }
-  set channel_bottom [tcl::mathfunc::max {*}[lmap bank $lower {[$bank getBBox] yMax}]]
-  set channel_top [tcl::mathfunc::min {*}[lmap bank $upper {[$bank getBBox] yMin}]]
-  check { $channel_top > $channel_bottom } \
-    "compare channel between the bank rows: [format %.1f [um [expr {$channel_top - $channel_bottom}]]] um"
-  set block_x [expr {([tcl::mathfunc::min {*}[lmap bank $banks {[$bank getBBox] xMin}]] + \
-                      [tcl::mathfunc::max {*}[lmap bank $banks {[$bank getBBox] xMax}]]) / 2}]
-  set block_y [expr {($channel_bottom + $channel_top) / 2}]
-  check { abs($block_x - $center_x) <= 0.02 * [$core dx] && abs($block_y - $center_y) <= 0.02 * [$core dy] } \
-    "bank block centred in the core, off by [format %.1f [um [expr {abs($block_x - $center_x)}]]] and [format %.1f [um [expr {abs($block_y - $center_y)}]]] um"
+  if { [llength $lower] && [llength $upper] } {
+    set channel_bottom [tcl::mathfunc::max {*}[lmap bank $lower {[$bank getBBox] yMax}]]
+    set channel_top [tcl::mathfunc::min {*}[lmap bank $upper {[$bank getBBox] yMin}]]
+    check { $channel_top > $channel_bottom } \
+      "compare channel between the bank rows: [format %.1f [um [expr {$channel_top - $channel_bottom}]]] um"
+    set block_x [expr {([tcl::mathfunc::min {*}[lmap bank $banks {[$bank getBBox] xMin}]] + \
+                        [tcl::mathfunc::max {*}[lmap bank $banks {[$bank getBBox] xMax}]]) / 2}]
+    set block_y [expr {($channel_bottom + $channel_top) / 2}]
+    check { abs($block_x - $center_x) <= 0.02 * [$core dx] && abs($block_y - $center_y) <= 0.02 * [$core dy] } \
+      "bank block centred in the core, off by [format %.1f [um [expr {abs($block_x - $center_x)}]]] and [format %.1f [um [expr {abs($block_y - $center_y)}]]] um"
+  } else {
+    check { 0 } "compare channel and bank block: every bank lies on one side of the core's centre line"
+  }
   set bank_top [tcl::mathfunc::max {*}[lmap bank $banks {[$bank getBBox] yMax}]]
   foreach histogram $histograms {
     check { [$histogram getOrient] eq "R0" && [[$histogram getBBox] yMin] > $bank_top } \
