@@ -99,6 +99,33 @@ utilisation of the core by cells and SRAMs.
      - 0
      - 0 markers, 863 rules and density
      - 51.6% utilisation, hold buffers 5.28%
+   * - 10, the flow's final hold report against sign-off (``r10_hold_correlation.rst``)
+     - run 8's layout, report of ``76a3bd3``
+     - timing of the final DEF only
+     - +0.627 (flow, now equal to sign-off)
+     - 0
+     - +0.106 (flow, now equal to sign-off)
+     - not run
+     - not run
+     - as run 8
+   * - 11, joints from the core supply pads to the ring (``r11_pad_joints.rst``)
+     - ``165a409`` with the joints, and run 8's database with them added
+     - placement; static IR on run 8's database
+     - as run 8
+     - as run 8
+     - as run 8
+     - not run
+     - not run
+     - placed cells identical to run 8
+   * - 12, a revised macro placement against the current floorplan (``r12_floorplan.rst``)
+     - ``165a409``, revised ``flow/macro_place.tcl``
+     - final DEF (revision), global route (current)
+     - +0.416 (revision), +0.496 (current)
+     - 0
+     - +0.076 shift (revision), +0.006 (current, old report)
+     - 1 track (revision), 312 tracks (current), main pass
+     - 0 routing violations in both
+     - hold buffers 5.12% (revision), 5.28% (current)
 
 ``signoff.csv`` holds the main figures of run 9 as ``signoff run --record``
 wrote them. The sign-off command's record check holds every later whole run
