@@ -47,13 +47,14 @@ test ci: mutants mutant-proofs ci-flow early check-floorplan
 # Every level from a clean checkout to GDS, the project's own checks and the
 # views, then the whole sign-off run, which writes its figures to
 # runs/signoff.csv. DRC takes most of its time and runs beside the rest.
-# Static IR comes last, so that the functional load is the sign-off's
-# workload run rather than an estimate.
+# The views' read-back and static IR come last, since the first compares
+# the views' slacks with this run's and the second takes its workload run
+# as the functional load.
 SIGNOFF_THREADS := 12
 
-signoff: gds clock-check check-scan-chains scan-sim xcheck views
+signoff: gds clock-check check-scan-chains scan-sim xcheck view-files
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --record; status=$$?; \
-	$(MAKE) --no-print-directory ir-func ir-shift ir-maps || status=1; \
+	$(MAKE) --no-print-directory views-check ir-func ir-shift ir-maps || status=1; \
 	exit $$status
 
 clean:

@@ -22,12 +22,14 @@ VIEW_LEF := $(addprefix $(VIEW_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef
 	$(foreach sram,$(VIEW_SRAMS),$(VIEW_KIT)/sg13g2_sram/lef/$(sram).lef)
 
 # Extraction rules of each corner
-# The kit's min and max rule sets give 2.3 and 2.9 times the capacitance of
-# its reference set on this layout, and a setup miss of 6.8 ns at the slow
-# corner where the reference set gives 0.2 ns, as the final timing report
-# does. Both corners therefore take the reference set.
-VIEW_RULES_slow := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-VIEW_RULES_fast := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# Sign-off extracts every corner with the kit's reference rules and scales the
+# capacitance by 1.12 at the slow corner and 0.88 at the fast one, and the
+# views do the same. The kit's min and max rule sets are not used: they lie
+# 11% either side of a nominal set of their own, which gives 2.6 times the
+# reference set's capacitance on this layout.
+VIEW_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+VIEW_CAP_FACTOR_slow := 1.12
+VIEW_CAP_FACTOR_fast := 0.88
 
 VIEW_COMMON_SDC := $(call MODE_SDC,common)
 
@@ -39,6 +41,7 @@ ROUTER_VIEW = VIEW_DB=$(FINAL_DB) $(RUN_ROUTER)
 TIMER_VIEW = VIEW_DB=$(FINAL_DEF) VIEW_LEF="$(VIEW_LEF)" $(STA_TOOL)
 
 VIEW_FILES := $(addprefix $(VIEW_NAME), .gds .lef .v _power.v _slow.lib _fast.lib \
+	_shift_slow.lib _shift_fast.lib _capture_slow.lib _capture_fast.lib \
 	_slow.spef _fast.spef _func.sdc _shift.sdc _capture.sdc)
 
 # One session for the view $(1) in the tool $(2), with settings $(3). The view
@@ -53,11 +56,12 @@ define view_session
 	mv $@.partial $@
 endef
 
-.PHONY: views
+.PHONY: views view-files views-check
 
-views: $(VIEW_FILES)
-	@for view in $^; do test -s $$view || { echo "$$view is missing or empty"; exit 1; }; done
-	@ls -l $^
+views: views-check
+	@ls -l $(VIEW_FILES) $(VIEWS_DIR)/check.txt
+
+view-files: $(VIEW_FILES)
 
 # Layout
 $(VIEW_NAME).gds: $(FINAL_GDS)
@@ -77,19 +81,58 @@ $(VIEW_NAME)_power.v: $(FINAL_DEF) $(VIEW_SCRIPT)
 	$(call view_session,power_verilog,$(ROUTER_VIEW))
 
 # Parasitics, one corner a session
-$(VIEW_NAME)_slow.spef: $(VIEW_RULES_slow)
-$(VIEW_NAME)_fast.spef: $(VIEW_RULES_fast)
-$(VIEW_NAME)_%.spef: $(FINAL_DEF) $(VIEW_SCRIPT) $(VIEW_LEF)
-	$(call view_session,spef,$(TIMER_VIEW),VIEW_RULES=$(VIEW_RULES_$*))
+$(VIEW_NAME)_%.spef: $(FINAL_DEF) $(VIEW_SCRIPT) $(VIEW_LEF) $(VIEW_RULES)
+	$(call view_session,spef,$(TIMER_VIEW),VIEW_RULES=$(VIEW_RULES) VIEW_CAP_FACTOR=$(VIEW_CAP_FACTOR_$*))
 
-# Timing models, one corner a session, in the functional mode
-$(VIEW_NAME)_slow.lib: $(VIEW_LIBERTY_slow)
-$(VIEW_NAME)_fast.lib: $(VIEW_LIBERTY_fast)
+# Timing models, one corner a session, for each mode. The functional mode's
+# carry no mode in their name.
+$(addprefix $(VIEW_NAME),_slow.lib _shift_slow.lib _capture_slow.lib): $(VIEW_LIBERTY_slow)
+$(addprefix $(VIEW_NAME),_fast.lib _shift_fast.lib _capture_fast.lib): $(VIEW_LIBERTY_fast)
+
 $(VIEW_NAME)_%.lib: $(VIEW_NAME)_%.spef $(FINAL_DEF) $(VIEW_SCRIPT) $(call MODE_SDC,func) $(VIEW_COMMON_SDC)
 	$(call view_session,liberty,$(ROUTER_VIEW),VIEW_LIBERTY="$(VIEW_LIBERTY_$*)" VIEW_SPEF=$< \
 	  VIEW_MODE_SDC=$(call MODE_SDC,func) VIEW_LIBRARY=$(DESIGN_TOP)_$*)
+
+$(VIEW_NAME)_shift_%.lib: $(VIEW_NAME)_%.spef $(FINAL_DEF) $(VIEW_SCRIPT) $(call MODE_SDC,shift) $(VIEW_COMMON_SDC)
+	$(call view_session,liberty,$(ROUTER_VIEW),VIEW_LIBERTY="$(VIEW_LIBERTY_$*)" VIEW_SPEF=$< \
+	  VIEW_MODE_SDC=$(call MODE_SDC,shift) VIEW_LIBRARY=$(DESIGN_TOP)_shift_$*)
+
+$(VIEW_NAME)_capture_%.lib: $(VIEW_NAME)_%.spef $(FINAL_DEF) $(VIEW_SCRIPT) $(call MODE_SDC,capture) $(VIEW_COMMON_SDC)
+	$(call view_session,liberty,$(ROUTER_VIEW),VIEW_LIBERTY="$(VIEW_LIBERTY_$*)" VIEW_SPEF=$< \
+	  VIEW_MODE_SDC=$(call MODE_SDC,capture) VIEW_LIBRARY=$(DESIGN_TOP)_capture_$*)
 
 # Flat constraints of each mode. The slow corner's cells resolve the board
 # driver and the register pins that the constraints name.
 $(VIEW_NAME)_%.sdc: $(call MODE_SDC,%) $(wildcard constraints/owyhee_rtr_*_layout.sdc) $(VIEW_COMMON_SDC) $(FINAL_DEF) $(VIEW_SCRIPT) $(VIEW_LIBERTY_slow)
 	$(call view_session,sdc,$(ROUTER_VIEW),VIEW_LIBERTY="$(VIEW_LIBERTY_slow)" VIEW_MODE_SDC=$<)
+
+# Read-back of every view
+# Each view is read again by the timer, the netlist equivalence check or a
+# script, and build/views/check.txt lists what was compared. Slacks are set
+# against the sign-off report of the same layout, so the check follows a
+# whole sign-off run (make signoff runs it after the run).
+VIEW_CHECK_DIR := $(VIEWS_DIR)/check
+VIEW_CHECK_SCRIPTS := flow/views_check.tcl flow/views_check.py
+VIEW_SIGNOFF_REPORT ?= $(BUILD)/signoff/owyhee_rtr/report.json
+VIEW_SLACK_TOLERANCE := 0.005
+
+# One read-back session, its result in $(VIEW_CHECK_DIR)/$(2).txt
+view_check_session = $(1) CHECK_NAME=$(VIEW_NAME) VIEW_LEF="$(VIEW_LEF)" CHECK_OUT=$(VIEW_CHECK_DIR)/$(2).txt \
+	$(STA_TOOL) flow/views_check.tcl > $(VIEW_CHECK_DIR)/$(2).log 2>&1; echo $$? > $(VIEW_CHECK_DIR)/$(2).status
+
+views-check: $(VIEW_FILES) $(VIEW_CHECK_SCRIPTS)
+	rm -rf $(VIEW_CHECK_DIR) $(VIEWS_DIR)/check.txt
+	mkdir -p $(VIEW_CHECK_DIR)
+	$(call view_check_session,CHECK_KIND=lef CHECK_DEF=$(FINAL_DEF),lef)
+	for corner in slow fast; do \
+	  for mode in func shift capture; do \
+	    $(call view_check_session,CHECK_KIND=liberty CHECK_CORNER=$$corner CHECK_MODE=$$mode,liberty_$${mode}_$$corner); \
+	    $(call view_check_session,CHECK_KIND=timing CHECK_CORNER=$$corner CHECK_MODE=$$mode \
+	      VIEW_LIBERTY_slow="$(VIEW_LIBERTY_slow)" VIEW_LIBERTY_fast="$(VIEW_LIBERTY_fast)",timing_$${mode}_$$corner); \
+	  done; \
+	done
+	EQUIVALENCE_WORK=$(VIEW_CHECK_DIR)/equivalence EQUIVALENCE_THREADS=$(FLOW_THREADS) $(RUN_EQUIVALENCE) $(VIEW_NAME).v \
+	  > $(VIEW_CHECK_DIR)/equivalence.log 2>&1; echo $$? > $(VIEW_CHECK_DIR)/equivalence.status
+	python3 flow/views_check.py --name $(VIEW_NAME) --folder $(VIEW_CHECK_DIR) --config $(CONFIG) \
+	  --def $(FINAL_DEF) --lef $(VIEW_LEF) --report $(VIEW_SIGNOFF_REPORT) \
+	  --tolerance $(VIEW_SLACK_TOLERANCE) --out $(VIEWS_DIR)/check.txt

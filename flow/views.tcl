@@ -26,11 +26,12 @@ switch $kind {
   }
 
   verilog {
-    # Fillers, antenna diodes, pad spacers, corners and bond pads carry no logic
+    # Fillers, pad spacers, corners and bond pads carry no logic. Antenna
+    # diodes stay, because the SPEF names their pins.
     set physical {}
     foreach library [[ord::get_db] getLibs] {
       foreach master [$library getMasters] {
-        if { [$master getType] in {CORE_SPACER CORE_ANTENNACELL PAD_SPACER COVER} } {
+        if { [$master getType] in {CORE_SPACER PAD_SPACER COVER} } {
           lappend physical [$master getName]
         }
       }
@@ -45,6 +46,7 @@ switch $kind {
   spef {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(VIEW_RULES)
+    adjust_rc -res_factor 1 -cc_factor $::env(VIEW_CAP_FACTOR) -gndc_factor $::env(VIEW_CAP_FACTOR)
     write_spef $out
   }
 
@@ -61,6 +63,10 @@ switch $kind {
 
   liberty {
     read_sdc $::env(VIEW_MODE_SDC)
+    set layout_sdc [file rootname $::env(VIEW_MODE_SDC)]_layout.sdc
+    if { [file exists $layout_sdc] } {
+      read_sdc $layout_sdc
+    }
     set_propagated_clock [all_clocks]
     read_spef $::env(VIEW_SPEF)
     write_timing_model -library_name $::env(VIEW_LIBRARY) -cell_name [[ord::get_db_block] getName] $out
