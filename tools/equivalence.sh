@@ -4,7 +4,7 @@ set -euo pipefail
 
 netlist=$(realpath "$1")
 top=owyhee_rtr
-work=$(realpath -m build/flow/equivalence)
+work=$(realpath -m "${EQUIVALENCE_WORK:-build/flow/equivalence}")
 refs=$PDK_ROOT/ihp-sg13g2/libs.ref
 cells=$refs/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 pads=$refs/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
@@ -75,7 +75,7 @@ clock: ['core_clk', 'evt_clk', 'spi_sclk', 'scan_clk0', 'scan_clk1', 'scan_clk2'
 constants: {scan_en: 0, test_mode: 0}
 control_rule: off
 hints: ['stages']
-threads: 8
+threads: ${EQUIVALENCE_THREADS:-8}
 budget_wall_s: 1200
 report_json: 'report.json'
 log_file: 'eqcheck.log'
