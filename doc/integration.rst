@@ -1,0 +1,489 @@
+Owyhee-RTR integration notes
+============================
+
+Owyhee-RTR is a flat IHP SG13G2 die of 3,046.74 um square with a ring of
+68 pads: 48 signal pads, six core VDD and six core VSS pads, and four
+IOVDD and four IOVSS pads. The core runs at 100 MHz from ``core_clk``. It
+takes the TDC's event words on a source-synchronous port at the south-west
+corner, sends its results with a forwarded clock on the east side, and is
+set up over SPI from the north side, where the reset and test pins also
+sit. These notes give what the board, the package and the tester need. The
+behaviour at the ports and in the registers is specified in *Owyhee-RTR
+interface*, and the design is explained in *Owyhee-RTR plan*.
+
+Every figure taken from the layout names the run that gave it
+(``runs/runs.rst``). The layout is that of run 8, which the whole sign-off
+run 9 judged. Pad cell data come from the kit's pad Liberty.
+
+Pinout
+------
+
+Every pad's pin is its 70 um bond pad on TopMetal2, placed outside the pad
+cell with its centre 105 um in from the die edge. The tables give the bond
+pad centres from the final DEF of run 8, with the origin at the die's
+lower-left corner. North and south are numbered from west to east, east
+and west from south to north, and the pads of a side are spaced evenly
+between the corner cells (``flow/pad_ring.tcl``). A signal pad's instance
+is ``u_pad_`` followed by the port name, with the bit index after an
+underscore (``u_pad_evt_data_3``).
+
+The kit's pad cells are used as they are:
+
+=========================  =====  ========================================
+Cell                       Pads   Use and Liberty data
+=========================  =====  ========================================
+``sg13g2_IOPadIn``         29     every input, 0.22 pF at the pad, input
+                                  transition at most 3.5 ns
+``sg13g2_IOPadOut16mA``    19     every output, 16 mA drive, delay tables
+                                  up to 15 pF
+``sg13g2_IOPadVdd``        6      core supply VDD
+``sg13g2_IOPadVss``        6      core ground VSS
+``sg13g2_IOPadIOVdd``      4      pad ring supply IOVDD
+``sg13g2_IOPadIOVss``      4      pad ring ground IOVSS
+=========================  =====  ========================================
+
+South side, 13 pads at a pitch of about 185 um:
+
+===  ===============  ===================  =========  =====  ===========
+No.  Pad              Cell                 Direction  Drive  Centre (um)
+===  ===============  ===================  =========  =====  ===========
+1    ``core_clk``     ``sg13g2_IOPadIn``   in                413, 105
+2    VDD              ``sg13g2_IOPadVdd``  supply            598, 105
+3    VSS              ``sg13g2_IOPadVss``  supply            783, 105
+4    ``evt_clk``      ``sg13g2_IOPadIn``   in                968, 105
+5    ``evt_valid``    ``sg13g2_IOPadIn``   in                1153, 105
+6    ``evt_data[0]``  ``sg13g2_IOPadIn``   in                1338, 105
+7    ``evt_data[1]``  ``sg13g2_IOPadIn``   in                1523, 105
+8    ``evt_data[2]``  ``sg13g2_IOPadIn``   in                1709, 105
+9    VDD              ``sg13g2_IOPadVdd``  supply            1894, 105
+10   VSS              ``sg13g2_IOPadVss``  supply            2079, 105
+11   ``evt_data[3]``  ``sg13g2_IOPadIn``   in                2264, 105
+12   ``evt_data[4]``  ``sg13g2_IOPadIn``   in                2449, 105
+13   ``evt_data[5]``  ``sg13g2_IOPadIn``   in                2634, 105
+===  ===============  ===================  =========  =====  ===========
+
+West side, 16 pads at a pitch of about 150 um:
+
+===  ================  =====================  =========  =====  ===========
+No.  Pad               Cell                   Direction  Drive  Centre (um)
+===  ================  =====================  =========  =====  ===========
+1    ``evt_data[6]``   ``sg13g2_IOPadIn``     in                105, 395
+2    ``evt_data[7]``   ``sg13g2_IOPadIn``     in                105, 546
+3    VDD               ``sg13g2_IOPadVdd``    supply            105, 696
+4    VSS               ``sg13g2_IOPadVss``    supply            105, 846
+5    ``evt_data[8]``   ``sg13g2_IOPadIn``     in                105, 997
+6    ``evt_data[9]``   ``sg13g2_IOPadIn``     in                105, 1147
+7    ``evt_data[10]``  ``sg13g2_IOPadIn``     in                105, 1298
+8    IOVDD             ``sg13g2_IOPadIOVdd``  supply            105, 1448
+9    IOVSS             ``sg13g2_IOPadIOVss``  supply            105, 1599
+10   ``evt_data[11]``  ``sg13g2_IOPadIn``     in                105, 1749
+11   ``evt_data[12]``  ``sg13g2_IOPadIn``     in                105, 1899
+12   VDD               ``sg13g2_IOPadVdd``    supply            105, 2050
+13   VSS               ``sg13g2_IOPadVss``    supply            105, 2200
+14   ``evt_data[13]``  ``sg13g2_IOPadIn``     in                105, 2351
+15   ``evt_data[14]``  ``sg13g2_IOPadIn``     in                105, 2501
+16   ``evt_data[15]``  ``sg13g2_IOPadIn``     in                105, 2652
+===  ================  =====================  =========  =====  ===========
+
+North side, 15 pads at a pitch of about 160 um:
+
+===  =============  =======================  =========  =====  ===========
+No.  Pad            Cell                     Direction  Drive  Centre (um)
+===  =============  =======================  =========  =====  ===========
+1    ``spi_sclk``   ``sg13g2_IOPadIn``       in                400, 2941
+2    ``spi_csn``    ``sg13g2_IOPadIn``       in                561, 2941
+3    ``spi_mosi``   ``sg13g2_IOPadIn``       in                721, 2941
+4    ``spi_miso``   ``sg13g2_IOPadOut16mA``  out        16 mA  882, 2941
+5    VDD            ``sg13g2_IOPadVdd``      supply            1042, 2941
+6    VSS            ``sg13g2_IOPadVss``      supply            1202, 2941
+7    ``rst_n``      ``sg13g2_IOPadIn``       in                1363, 2941
+8    ``test_mode``  ``sg13g2_IOPadIn``       in                1523, 2941
+9    ``scan_en``    ``sg13g2_IOPadIn``       in                1684, 2941
+10   IOVDD          ``sg13g2_IOPadIOVdd``    supply            1844, 2941
+11   IOVSS          ``sg13g2_IOPadIOVss``    supply            2005, 2941
+12   ``scan_clk0``  ``sg13g2_IOPadIn``       in                2165, 2941
+13   ``scan_clk1``  ``sg13g2_IOPadIn``       in                2326, 2941
+14   ``scan_clk2``  ``sg13g2_IOPadIn``       in                2486, 2941
+15   ``scan_clk3``  ``sg13g2_IOPadIn``       in                2647, 2941
+===  =============  =======================  =========  =====  ===========
+
+East side, 24 pads at a pitch of about 100 um:
+
+===  ================  =======================  =========  =====  ===========
+No.  Pad               Cell                     Direction  Drive  Centre (um)
+===  ================  =======================  =========  =====  ===========
+1    ``res_data[0]``   ``sg13g2_IOPadOut16mA``  out        16 mA  2941, 370
+2    ``res_data[1]``   ``sg13g2_IOPadOut16mA``  out        16 mA  2941, 470
+3    ``res_data[2]``   ``sg13g2_IOPadOut16mA``  out        16 mA  2941, 571
+4    ``res_data[3]``   ``sg13g2_IOPadOut16mA``  out        16 mA  2941, 671
+5    ``res_data[4]``   ``sg13g2_IOPadOut16mA``  out        16 mA  2941, 771
+6    ``res_data[5]``   ``sg13g2_IOPadOut16mA``  out        16 mA  2941, 872
+7    IOVDD             ``sg13g2_IOPadIOVdd``    supply            2941, 972
+8    IOVSS             ``sg13g2_IOPadIOVss``    supply            2941, 1072
+9    ``res_data[6]``   ``sg13g2_IOPadOut16mA``  out        16 mA  2941, 1172
+10   ``res_data[7]``   ``sg13g2_IOPadOut16mA``  out        16 mA  2941, 1273
+11   ``res_clk``       ``sg13g2_IOPadOut16mA``  out        16 mA  2941, 1373
+12   ``res_valid``     ``sg13g2_IOPadOut16mA``  out        16 mA  2941, 1473
+13   ``res_data[8]``   ``sg13g2_IOPadOut16mA``  out        16 mA  2941, 1574
+14   ``res_data[9]``   ``sg13g2_IOPadOut16mA``  out        16 mA  2941, 1674
+15   VDD               ``sg13g2_IOPadVdd``      supply            2941, 1774
+16   VSS               ``sg13g2_IOPadVss``      supply            2941, 1874
+17   ``res_data[10]``  ``sg13g2_IOPadOut16mA``  out        16 mA  2941, 1975
+18   ``res_data[11]``  ``sg13g2_IOPadOut16mA``  out        16 mA  2941, 2075
+19   ``res_data[12]``  ``sg13g2_IOPadOut16mA``  out        16 mA  2941, 2175
+20   ``res_data[13]``  ``sg13g2_IOPadOut16mA``  out        16 mA  2941, 2275
+21   ``res_data[14]``  ``sg13g2_IOPadOut16mA``  out        16 mA  2941, 2376
+22   ``res_data[15]``  ``sg13g2_IOPadOut16mA``  out        16 mA  2941, 2476
+23   IOVDD             ``sg13g2_IOPadIOVdd``    supply            2941, 2576
+24   IOVSS             ``sg13g2_IOPadIOVss``    supply            2941, 2677
+===  ================  =======================  =========  =====  ===========
+
+In the test modes ``evt_data[7:0]`` carry the scan inputs and
+``res_data[7:0]`` the scan outputs, and ``res_clk`` carries group 3's scan
+clock (see Scan test).
+
+Board conditions
+----------------
+
+Clocks
+~~~~~~
+
+==================  ===============  =================================================
+Clock               Frequency        Relationship
+==================  ===============  =================================================
+``core_clk``        100 MHz          the core's clock
+``evt_clk``         100 MHz          forwarded by the TDC with the event words, from
+                                     the same reference as ``core_clk`` at no known
+                                     phase, and timed as asynchronous
+``spi_sclk``        at most 10 MHz   asynchronous, low between frames
+``scan_clk0..3``    25 MHz           test modes only, described under Scan test
+``res_clk``, out    100 MHz          ``core_clk`` forwarded with the result port
+==================  ===============  =================================================
+
+``core_clk`` and ``evt_clk`` must come from one 100 MHz reference. The core
+keeps its own copy of the event tick count and advances it once per
+``core_clk`` cycle, and a difference of more than two ticks between the
+copy and the event counter is taken as a timeline slip, which restarts the
+timeline. Every register on these two clocks uses the rising edge only,
+because the input pad's falling arc is up to 1 ns slower than its rising
+one.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the clock's edge at its own pad, because the board sees
+the pins. For an input the maximum is the latest the data may change after
+the launching edge, and for an output it is how long before the capturing
+edge the data must be valid. A minimum of 0 means that data never change
+before the clock edge itself.
+
+==============================  =============================  ===========  =====
+Ports                           Clock edge                     Max          Min
+==============================  =============================  ===========  =====
+``evt_data``, ``evt_valid``     ``evt_clk`` rising             4.5 ns in    0
+``spi_mosi``, ``spi_csn``       ``spi_sclk`` falling           20 ns in     0
+``spi_miso``                    ``spi_sclk`` rising, capture   20 ns out    0
+``res_data``, ``res_valid``     ``res_clk`` rising at its pin  4.0 ns out   0
+every data pin, test modes      its group's scan clock         16 ns        0
+==============================  =============================  ===========  =====
+
+The constraints model every board driver as a ``sg13g2_buf_4``, which gives
+edges of about 0.4 ns at the input pads at the slow corner. Every output
+drives a 10 pF board load. The output pad's Liberty limit is 2.10 pF at
+the slow corner and 6.50 pF at the fast one, so the 19 outputs are listed
+in sign-off as pins facing the board, whose load is held to the range of
+their delay tables instead.
+
+SPI is mode 0. The master changes ``spi_mosi`` and ``spi_csn`` after the
+falling edge of ``spi_sclk``, and we sample them on the rising edge.
+``spi_miso`` leaves on our falling edge and is valid at most 30 ns after
+it at 10 MHz, 20 ns ahead of the master's next rising edge. ``spi_csn``
+must stay high for at least 100 ns between frames.
+
+Result port
+~~~~~~~~~~~
+
+``res_clk`` is ``core_clk`` taken from shift group 3's clock tree and
+driven out through its own output pad, next to ``res_valid`` on the east
+side. The data leave on the same rising edge through like pads, and the
+receiver takes each word on the next rising edge of ``res_clk``. The data
+are valid at the pins at least 4.0 ns before that edge and do not change
+before the edge itself.
+
+At the fast corner into 10 pF the ``res_clk`` pad rises in 1.93 ns while a
+data pad falls in 1.43 ns (sign-off run 9), so without help new data
+would reach the pins before the edge that launched them reaches
+``res_clk``. Every ``res_data`` and ``res_valid`` output therefore carries
+three or four delay cells (``sg13g2_dlygate4sd*``) ahead of its pad, as
+the final netlist of run 8 shows. On ``res_data[6]``, the port's
+worst hold path, they add 0.90 ns at the fast corner. Sign-off run 9 meets
+the port with 1.773 ns of setup slack at the slow corner and 0.411 ns of
+hold slack at the fast corner.
+
+Power
+-----
+
+=============  ========  ===========  ===========  ==============================
+Supply         Nominal   Slow corner  Fast corner  Pads
+=============  ========  ===========  ===========  ==============================
+VDD, VSS       1.2 V     1.08 V       1.32 V       six each, on all four sides
+IOVDD, IOVSS   3.3 V     3.0 V        3.6 V        four each, west, north and
+                                                   twice east
+=============  ========  ===========  ===========  ==============================
+
+VDD and VSS supply the core, IOVDD and IOVSS the pad ring, and the signal
+pads switch at the pad ring's levels. The core ring and grid are on
+TopMetal1 and TopMetal2 and are fed from the six VDD and six VSS pads.
+
+Core power at the slow corner (1.08 V, 125 C):
+
+====================================================  ==========  ========
+Load                                                  Power       Run
+====================================================  ==========  ========
+functional, the bench's workload run                  43.16 mW    run 9
+functional, estimated at 0.2 transitions per flop     64.4 mW     run 8
+and cycle and 0.5 per event pin and tick
+shift, random fill at 0.5 transitions per flop and    31.4 mW     run 8
+40 ns period, every clock gate open
+====================================================  ==========  ========
+
+The workload figure is the sign-off power check's, from the simulated
+activity of the ``workload`` run without cell delays, so glitch power is
+left out. The estimate and the shift figure come from ``make ir-func`` and
+``make ir-shift``. The estimated functional load is the larger of the two
+loads, and the specification's 2% per rail applies at 1.25 times its
+power. Both loads are checked against it.
+
+Static drop at the slow corner, with the supplies ideal at the core supply
+pads:
+
+==========================================  ========  ========  =====  ======
+Load                                        VDD       VSS       Limit  Run
+==========================================  ========  ========  =====  ======
+1.25 times functional estimate, 80.4 mW     0.805%    0.661%    2%     run 8
+1.25 times shift, 39.3 mW                   0.421%    0.356%    2%     run 8
+functional workload, 43.16 mW               0.315%    0.244%    1.6%   run 9
+==========================================  ========  ========  =====  ======
+
+The last row is the sign-off IR check, whose 1.6% is the 2% limit scaled
+down by 1.25 to the workload's own power. Every row counts the core's
+current only, and IOVDD and IOVSS are not analysed, because they feed no
+core cell. The maps of both rails at both loads are drawn by
+``make ir-maps``:
+
+=========================  ============================================
+Map                        Load and rail
+=========================  ============================================
+``runs/ir_func_vdd.png``   1.25 times the functional load, VDD
+``runs/ir_func_vss.png``   1.25 times the functional load, VSS
+``runs/ir_shift_vdd.png``  1.25 times the shift load, VDD
+``runs/ir_shift_vss.png``  1.25 times the shift load, VSS
+=========================  ============================================
+
+Reset and start-up
+------------------
+
+``rst_n`` is the chip reset, active low and asynchronous. It asserts every
+register at once. Each clocked domain releases it through its own two-flop
+reset synchroniser, on the second edge of its clock, so ``core_clk`` and
+``evt_clk`` must run for the release to take effect. The SPI slave has no
+synchroniser and is released by the fall of ``spi_csn``.
+
+=================  ==============  ==============================================
+Domain             Clock           Reset by
+=================  ==============  ==============================================
+register file      ``core_clk``    ``rst_n``
+core datapath      ``core_clk``    ``rst_n``, or ``core_soft_reset``
+                                   (``COMMAND`` bit 0) for 16 cycles
+event domain       ``evt_clk``     ``rst_n``, or ``evt_soft_reset`` (``CTRL``
+                                   bit 8) while it is 1
+FIFO write side    ``evt_clk``     the event domain's reset or the core's
+FIFO read side     ``core_clk``    the core's reset or the event domain's
+SPI slave          ``spi_sclk``    ``spi_csn`` high or ``rst_n`` low, and after
+                                   ``rst_n`` until the core has seen
+                                   ``spi_csn`` high
+=================  ==============  ==============================================
+
+No port accepts a transfer while the logic behind it is in reset:
+
+===============================  ================================================
+Port                             While the logic behind it is in reset
+===============================  ================================================
+``evt_data``, ``evt_valid``      Ignored and not counted while the event domain
+                                 is in reset. Held off and counted in
+                                 ``EVENTS_HELD`` while only the core is in
+                                 reset. Discarded and counted in
+                                 ``EVENTS_DISCARDED`` until ``timeline_valid``
+                                 is set.
+``res_clk``                      Keeps running, since it is ``core_clk``.
+``res_valid``, ``res_data``      Low while the core is in reset. A core reset
+                                 cuts a packet in progress.
+``spi_miso``                     Low while the slave is in reset.
+``spi_sclk``, ``spi_csn``,       A frame that ``rst_n`` overlaps is ignored to
+``spi_mosi``                     its end. A partial frame ended by ``spi_csn``
+                                 is dropped.
+===============================  ================================================
+
+After ``rst_n`` rises, the register file leaves reset within three core
+cycles and the timeline restarts. ``timeline_valid`` (``FLAGS`` bit 0) is
+set once both domains are out of reset and the core's copy of the tick
+count has agreed with the event counter for 16 cycles. Both histogram
+halves are then cleared, which takes 1,024 cycles and ends with
+``hist_cleared`` (``FLAGS`` bit 2). Software then writes the settings,
+the enables in ``CTRL`` and the NCO load, as described in *Owyhee-RTR
+interface*. The settings are reset by ``rst_n`` only and keep their values
+through both soft resets. With ``test_mode`` high the synchronisers are bypassed and ``rst_n`` resets every domain
+directly.
+
+SPI
+---
+
+A frame starts when ``spi_csn`` falls and is sent MSB first. A write is 24
+bits and a read 32:
+
+======  =====  ============================================================
+Frame   Bits   ``spi_mosi``
+======  =====  ============================================================
+write   24     ``0``, address[6:0], data[15:0]
+read    32     ``1``, address[6:0], turnaround byte, data[15:0]
+======  =====  ============================================================
+
+A read request leaves for the core after the address byte.
+``spi_miso`` is low through the address byte and the first seven
+turnaround bits. The eighth turnaround bit is the ready flag, and the 16
+data bits follow. A ready flag of 0 means that the core had not answered
+in time, the data bits are then 0, and the read is repeated. The turnaround
+byte exists because a request cannot cross into ``core_clk`` and back in
+half an SPI clock.
+
+The first frame may start as soon as ``rst_n`` rises, provided that
+``spi_csn`` was high while ``rst_n`` was low. For example, a first access
+that reads ``CHIP_ID`` at address 0x00 and then sets ``intake_enable`` in
+``CTRL`` at 0x01 looks like this, byte by byte:
+
+==================  ==========================  ==========================
+Frame               ``spi_mosi``                ``spi_miso``
+==================  ==========================  ==========================
+read ``CHIP_ID``    0x80 0x00 0x00 0x00         0x00 0x01 0x52 0x54
+write ``CTRL``      0x01 0x00 0x01              0x00 0x00 0x00
+==================  ==========================  ==========================
+
+The ``0x01`` in the second byte of the read's reply is the ready flag, and
+0x5254 is the chip's identifier. ``spi_csn`` goes high for at least 100 ns
+between the two frames.
+
+Scan test
+---------
+
+Every register is on one of eight scan chains in four shift groups of two
+chains each. Chain ``k`` shifts in on ``evt_data[k]`` and out on
+``res_data[k]``, and belongs to group ``k / 2``, clocked by
+``scan_clk[k / 2]``. Each group is spread over the whole core, so that
+every shift edge draws on every supply pad. The chain description
+``doc/scan_chains.txt`` lists every register in shift order, and the
+lengths of run 8's layout are:
+
+=====  =============  ======  ===============  =========
+Group  Clock          Chains  Chain lengths    Registers
+=====  =============  ======  ===============  =========
+0      ``scan_clk0``  0, 1    1,193 and 1,193  2,386
+1      ``scan_clk1``  2, 3    1,193 and 1,193  2,386
+2      ``scan_clk2``  4, 5    1,193 and 1,193  2,386
+3      ``scan_clk3``  6, 7    1,192 and 1,193  2,385
+=====  =============  ======  ===============  =========
+
+That is 9,543 registers, so a load or unload takes 1,193 shift cycles.
+
+==========  =============  ===========  =========  ======================================
+Mode        ``test_mode``  ``scan_en``  ``rst_n``  Constraints
+==========  =============  ===========  =========  ======================================
+functional  0              0            any        ``owyhee_rtr_func.sdc`` and
+                                                   ``owyhee_rtr_func_layout.sdc``
+shift       1              1            1          ``owyhee_rtr_shift.sdc``
+capture     1              0            1          ``owyhee_rtr_capture.sdc``
+==========  =============  ===========  =========  ======================================
+
+Each mode's file reads ``owyhee_rtr_common.sdc`` for the board conditions
+(0.3 ns setup and 50 ps hold uncertainty, 5% derates, the 10 pF load and
+the board driver). ``test_mode`` stays high through a whole test, and
+``rst_n`` stays high, because a reset would clear the chains. In
+functional use ``test_mode`` and ``scan_en`` must be low, and the scan
+clocks are not used.
+
+Shift runs at 25 MHz. The four scan clocks rise at 0, 10, 20 and 30 ns of
+each 40 ns period, so that no edge clocks more than a quarter of the core.
+Scan-in of a chain may change up to 16 ns after its group's rising edge,
+and scan-out is valid from 16 ns before the group's next rising edge. The
+tester compares only the eight scan outputs during shift and masks the
+other outputs until capture. The constraints bound the functional data
+paths in shift to one test period.
+
+For capture, ``scan_en`` goes low and exactly one group's clock is pulsed
+once, at least one test period (40 ns) after group 3's last shift edge.
+The other three clocks stay low. Shifting resumes at least one period
+after the capture pulse. The period on each side lets ``scan_en`` settle,
+since it is a constant in each mode's timing. The capture constraints time
+all four clocks in phase, which covers any single group and hold between
+the groups. In the test modes each SRAM wrapper replaces the array's output
+with its write data, so no unknown value reaches a register in capture,
+and the SRAM arrays themselves are not tested by scan. The SPI slave is
+clocked by ``scan_clk0`` and reset by ``rst_n`` alone, and ``spi_miso``
+then changes on the rising edge.
+
+``make scan-sim`` simulates shift through all eight chains and one capture
+per group on the newest netlist, and checks the unloaded values against a
+model of one capture.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the finished chip into ``build/views``
+(``flow/views.mk``, ``flow/views.tcl``), each in a session of its own and
+each corner's timing view in a session of its own, and then reads every
+view back (``make views-check``). ``build/views/check.txt`` lists what was
+compared, and the target fails on any miss. The slacks are compared with
+the sign-off report of the same layout, so ``make signoff`` runs the
+read-back after the whole sign-off run.
+
+==================================  ==========================================  ==========================================
+View                                Made by                                     Read back
+==================================  ==========================================  ==========================================
+``owyhee_rtr.gds``, with seal ring  copy of the final GDS                       checksum equal to the GDS that sign-off's
+and fill                                                                        DRC and LVS read, top cell, die size
+``owyhee_rtr.lef``                  the router, abstract of the final           read beside the technology LEF: size, pin
+                                    database with occupied layers bloated       names, shapes, layers and directions
+                                                                                against the final DEF, obstructions
+``owyhee_rtr.v``                    the router, netlist without fillers, pad    equivalent to the RTL
+                                    spacers, corners and bond pads
+``owyhee_rtr_power.v``              the router, netlist of every cell with      same masters and signal connections as
+                                    supply pins                                 the plain netlist, the rest physical
+``owyhee_rtr_slow.spef``,           OpenROAD, extraction of the final DEF       read with the plain netlist, no warning,
+``owyhee_rtr_fast.spef``            with the kit's reference rules, scaled      no loaded net without parasitics, and
+                                    by 1.12 and 0.88 as sign-off scales them    the worst setup and hold of every mode
+                                                                                within 5 ps of sign-off's
+``owyhee_rtr_func.sdc``,            the router, each mode's constraints read    the files that sign-off reads, no
+``owyhee_rtr_shift.sdc``,           on the final database and written flat      unmatched object with the netlist
+``owyhee_rtr_capture.sdc``          with propagated clocks
+``owyhee_rtr_slow.lib``,            the router, timing model of the chip in     cell name, every port and direction, and
+``owyhee_rtr_fast.lib``, and        each mode from that corner's SPEF and       the fast view's clock-to-output below
+``_shift_`` and ``_capture_``       cell Liberty                                the slow view's
+twins of both
+==================================  ==========================================  ==========================================
+
+The test modes' timing models serve timing at the board. The tester works
+from the shift and capture constraints and the chain description.
+``doc/scan_chains.txt`` is written by ``make scan-chains`` from the
+layout, and ``make check-scan-chains`` fails if it differs from the
+layout's chains. The IR maps are drawn by ``make ir-maps``, whatever the
+verdict, while ``make ir-func`` and ``make ir-shift`` fail when a rail
+drops by more than 2%.
+
+Open items
+----------
+
+* The chip is not signed off. Run 9 ends ``SIGNOFF OPEN`` on the routing
+  check's count of the 48 signal ports as nets above Metal5, because their
+  only pins are the bond pads' TopMetal2 shapes. It is listed as a fault of
+  the check in ``signoff/pending``.
+* Placement leaves the area north of the schedule banks nearly empty,
+  because its density target fills each region only to 55% (run 12).
