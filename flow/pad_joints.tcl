@@ -16,7 +16,12 @@ set top1 [$tech findLayer TopMetal1]
 set top2 [$tech findLayer TopMetal2]
 set top_via [$tech findVia TopVia2EWNS]
 set via_pitch [expr {round(1.96 * $dbu)}]
+set ::cut_half [expr {round(0.45 * $dbu)}]
+set ::cut_spacing [expr {round(1.06 * $dbu)}]
 set clearance [expr {5 * $dbu}]
+
+# Top metal wider than 30 um needs slits (Slt.c), so a strap stays at 20 um.
+set max_width [expr {20 * $dbu}]
 
 # Ring sides by net and side
 set ring_side [dict create]
@@ -34,6 +39,32 @@ foreach net_name {VDD VSS} {
       dict set ring_side $net_name $side $box
     }
   }
+}
+
+# Via arrays already on either supply net. A new cut keeps the cut spacing
+# from each array's outline, since the grid has its own arrays where its
+# stripes meet the ring. The flow sources this file inside a procedure, so
+# the list that cut_is_clear reads is global.
+set ::via_boxes {}
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if { [$box isVia] } {
+        lappend ::via_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+
+proc cut_is_clear {x y} {
+  set reach [expr {$::cut_half + $::cut_spacing}]
+  foreach box $::via_boxes {
+    lassign $box x1 y1 x2 y2
+    if { $x + $reach > $x1 && $x - $reach < $x2 && $y + $reach > $y1 && $y - $reach < $y2 } {
+      return 0
+    }
+  }
+  return 1
 }
 
 proc overlaps {rect box} {
@@ -148,18 +179,25 @@ foreach pad [$block getInsts] {
   if { [lindex $best 1] - [lindex $best 0] < 4 * $dbu } {
     error "Pad joint: no room for a strap from [$pad getName] to its ring side"
   }
+  lassign $best low high
+  if { $high - $low > $max_width } {
+    set middle [expr {($low + $high) / 2}]
+    set low [expr {$middle - $max_width / 2}]
+    set high [expr {$low + $max_width}]
+  }
   if { $along_x } {
-    $strap set_xlo [lindex $best 0]
-    $strap set_xhi [lindex $best 1]
+    $strap set_xlo $low
+    $strap set_xhi $high
   } else {
-    $strap set_ylo [lindex $best 0]
-    $strap set_yhi [lindex $best 1]
+    $strap set_ylo $low
+    $strap set_yhi $high
   }
 
   set wire [odb::dbSWire_create $net ROUTED]
   odb::dbSBox_create $wire $layer [$strap xMin] [$strap yMin] [$strap xMax] [$strap yMax] STRIPE
 
   # Vias where the strap crosses a ring side on the other top layer
+  set cuts 0
   if { [$ring getTechLayer] ne $layer } {
     set x0 [expr {max([$strap xMin], [$ring xMin]) + $dbu}]
     set y0 [expr {max([$strap yMin], [$ring yMin]) + $dbu}]
@@ -167,10 +205,16 @@ foreach pad [$block getInsts] {
     set y1 [expr {min([$strap yMax], [$ring yMax]) - $dbu}]
     for {set x $x0} {$x <= $x1} {incr x $via_pitch} {
       for {set y $y0} {$y <= $y1} {incr y $via_pitch} {
-        odb::dbSBox_create $wire $top_via $x $y STRIPE
+        if { [cut_is_clear $x $y] } {
+          odb::dbSBox_create $wire $top_via $x $y STRIPE
+          incr cuts
+        }
       }
     }
   }
-  puts [format "Pad joint: %s %s %s (%.2f %.2f) (%.2f %.2f)" [$pad getName] $net_name [$layer getName] \
-    {*}[lmap value [list [$strap xMin] [$strap yMin] [$strap xMax] [$strap yMax]] {expr {double($value) / $dbu}}]]
+  if { [$ring getTechLayer] ne $layer && $cuts == 0 } {
+    error "Pad joint: no room for a via between the strap of [$pad getName] and its ring side"
+  }
+  puts [format "Pad joint: %s %s %s (%.2f %.2f) (%.2f %.2f), %d cuts to the ring" [$pad getName] $net_name [$layer getName] \
+    {*}[lmap value [list [$strap xMin] [$strap yMin] [$strap xMax] [$strap yMax]] {expr {double($value) / $dbu}}] $cuts]
 }
