@@ -197,21 +197,45 @@ pads, with VDD drawn green and VSS cyan and the pad buses as pins. The
 same views of the other five pairs and the functional IR maps of both
 databases were looked at and are not kept.
 
+DRC of the joints
+-----------------
+
+The first version of the joints was taken through the whole flow to the
+final GDS (``f4aeda5``). The kit's DRC deck (``run_drc.py``, density left
+out) was then run on nine windows of that GDS, each joint with 40 um
+around it, and on the same windows of run 8's GDS. Markers that lie more
+than 3 um inside a window and are not in run 8's window are the joints'
+own. There were 150 of them:
+
+* ``Slt.c.TM1`` and ``Slt.c.TM2`` on every north and south strap, which
+  were 55 to 65 um wide: top metal wider than 30 um needs slits.
+* ``TV2.a`` and ``TV2.b`` on five joints, where the new cut arrays
+  overlapped the arrays that the grid already has where its stripes meet
+  the ring.
+
+``flow/pad_joints.tcl`` now keeps each strap at 20 um, centred on the
+stretch that it may use, and places no cut within the cut spacing
+(1.06 um) of an existing via array of either supply net. On the rebuilt
+GDS (``bc81c26``) the same windows show no marker of their own (0 of
+9 windows). The floorplan log lists the joints as built::
+
+  Pad joint: u_pad_vdd_east0 VDD TopMetal2 (2683.96 1782.75) (2764.50 1802.75), 10 cuts to the ring
+  Pad joint: u_pad_vdd_north0 VDD TopMetal2 (1032.00 2683.90) (1052.00 2764.50), 0 cuts to the ring
+  Pad joint: u_pad_vss_south0 VSS TopMetal1 (768.50 300.00) (788.50 375.78), 30 cuts to the ring
+
+A VDD joint on the north and south sides needs no cut, since strap and
+ring side are both TopMetal2. The IR figures above are of the first,
+wider joints. The figures of the joints as built are those of the final
+run (run 14).
+
 Not run or not checked
 ----------------------
 
-* No DRC deck was run on the joints. A script measured the gap from each
-  joint to the nearest shape of another net on its layer: 2.0 um on
-  TopMetal1 (to the pad's own VDD bus, as in the cell), 3.0 um on
-  TopMetal2 for the north and south VDD joints (to the VSS ring, the
-  rings' own spacing) and 5.0 um for the west and east ones, against
-  1.64 um and 2.0 um in the technology LEF. Wide-metal spacing and the
-  TopMetal1 and TopMetal2 density windows near the pads were not checked.
-* The layout was not routed, filled or taken to GDS with the change, and
-  the sign-off command was not run on it, so its own IR check (sources on
-  the bond pads) has no figure for the joints. The routed figures above come
-  from run 8's database with the joints added to a copy, not from a
-  rebuilt layout.
+* The windowed DRC leaves out density, and a marker within 3 um of a
+  window's edge is taken as an effect of the cut. The whole-chip DRC of
+  the final run covers both.
+* The routed figures in the IR table come from run 8's database with the
+  first joints added to a copy, not from a rebuilt layout.
 * The project's IR script models the pad ring's bus as one TopMetal1
   wire per side, about 1.6 times as resistive as the cells' bus, and leaves
   out each pad's path from bond pad to bus, as its comments say.
