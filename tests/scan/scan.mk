@@ -5,7 +5,14 @@ SCAN_WORK = $(SCAN_DIR)/run
 SCAN_SEED ?= 1
 SCAN_CHAINS = $(FLOW_REPORTS)/chains.txt
 
-# The newest of the flow's stage databases gives the netlist
+# make signoff builds the layout before it simulates, so it names the final
+# database; otherwise the newest of the flow's stage databases that exist
+# when make starts gives the netlist
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+$(FINAL_ODB): $(FINAL_DEF) ;
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+SCAN_DB ?= $(FINAL_ODB)
+endif
 SCAN_STAGE_DBS := $(wildcard $(addprefix $(FLOW_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb))
 SCAN_DB ?= $(firstword $(if $(SCAN_STAGE_DBS),$(shell ls -t $(SCAN_STAGE_DBS))) $(FLOW_RESULTS)/3_place.odb)
 SCAN_EXPORT := $(SCAN_DIR)/netlist/$(DESIGN_TOP).v
