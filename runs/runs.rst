@@ -126,8 +126,38 @@ utilisation of the core by cells and SRAMs.
      - 1 track (revision), 312 tracks (current), main pass
      - 0 routing violations in both
      - hold buffers 5.12% (revision), 5.28% (current)
+   * - 13, hand-off views read back (``r13_views.rst``)
+     - ``8864cc6``, run 8's final layout
+     - views of the final layout
+     - +0.627, from the SPEF views, equal to sign-off
+     - 0
+     - +0.106 shift, equal to sign-off
+     - not run
+     - not run
+     - as run 8
+   * - 14, release 1.0: whole sign-off run from a clean checkout, release
+       run (``r14_release.rst``)
+     - ``30b617d``
+     - GDS with fill and seal ring; ``SIGNOFF OPEN``, release run
+       ``SIGNOFF FAIL`` (the ``tool:`` row)
+     - +0.627
+     - 0
+     - +0.106 shift and capture, +0.116 functional
+     - 312 tracks after GRT's main pass, 0 after detailed routing
+     - 0 markers, 863 rules and density
+     - 44,259 cells, 51.4%, hold buffers 5.28%
+   * - 15, placement density target 0.45 through routing
+       (``r15_density_probe.rst``)
+     - ``090a4c7`` with ``PLACE_DENSITY`` 0.45
+     - GDS with fill and seal ring; not signed off
+     - +0.412
+     - 0
+     - +0.108 shift, +0.125 functional
+     - 127 tracks after GRT's main pass
+     - not run; 0 routing violations
+     - 44,259 cells, 51.3%, hold buffers 4.80%
 
 ``signoff.csv`` holds the main figures of run 9 as ``signoff run --record``
-wrote them. The sign-off command's record check holds every later whole run
-to within 2% of them, so the file is written again by such a run after a
+wrote them; run 14 wrote the same figures again. The sign-off command's
+record check holds every later whole run to within 2% of them, so the file is written again by such a run after a
 change that moves them.
