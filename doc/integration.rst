@@ -12,8 +12,11 @@ behaviour at the ports and in the registers is specified in *Owyhee-RTR
 interface*, and the design is explained in *Owyhee-RTR plan*.
 
 Every figure taken from the layout names the run that gave it
-(``runs/runs.rst``). The layout is that of run 8, which the whole sign-off
-run 9 judged. Pad cell data come from the kit's pad Liberty.
+(``runs/runs.rst``). The layout is that of release 1.0 (commit
+``30b617d``), which the whole sign-off run 14 judged from a clean
+checkout. Figures of runs 8 and 9 are of the same synthesized netlist,
+placement and pad ring, before each core supply pad got its own joint to
+the core ring (run 11). Pad cell data come from the kit's pad Liberty.
 
 Pinout
 ------
@@ -216,7 +219,7 @@ would reach the pins before the edge that launched them reaches
 ``res_clk``. Every ``res_data`` and ``res_valid`` output therefore carries
 three or four delay cells (``sg13g2_dlygate4sd*``) ahead of its pad, as
 the final netlist of run 8 shows. On ``res_data[6]``, the port's
-worst hold path, they add 0.90 ns at the fast corner. Sign-off run 9 meets
+worst hold path, they add 0.90 ns at the fast corner. Sign-off run 14 meets
 the port with 1.773 ns of setup slack at the slow corner and 0.411 ns of
 hold slack at the fast corner.
 
@@ -240,19 +243,25 @@ Core power at the slow corner (1.08 V, 125 C):
 ====================================================  ==========  ========
 Load                                                  Power       Run
 ====================================================  ==========  ========
-functional, the bench's workload run                  43.16 mW    run 9
-functional, estimated at 0.2 transitions per flop     64.4 mW     run 8
+functional, the bench's workload run, whole chip      43.16 mW    run 14
+the same, core cells and SRAMs only                   32.60 mW    run 14
+functional, estimated at 0.2 transitions per flop     64.36 mW    run 14
 and cycle and 0.5 per event pin and tick
-shift, random fill at 0.5 transitions per flop and    31.4 mW     run 8
+shift, random fill at 0.5 transitions per flop and    31.40 mW    run 14
 40 ns period, every clock gate open
 ====================================================  ==========  ========
 
 The workload figure is the sign-off power check's, from the simulated
 activity of the ``workload`` run without cell delays, so glitch power is
-left out. The estimate and the shift figure come from ``make ir-func`` and
-``make ir-shift``. The estimated functional load is the larger of the two
-loads, and the specification's 2% per rail applies at 1.25 times its
-power. Both loads are checked against it.
+left out; 10.56 mW of it is drawn by the 68 pad cells, whose output stages
+run from IOVDD and not from the core grid. ``make ir-func`` takes the core
+share of that run's table as the functional load, and ``make ir-shift``
+the shift estimate. The functional estimate is the largest of the loads;
+it comes from the same script with no workload table, on the database of
+run 14 rebuilt in a second folder (byte-identical, see
+``runs/r14_release.rst``). The specification's 2% per rail applies at 1.25
+times the larger of shift and functional power, and every load is checked
+against it.
 
 Static drop at the slow corner, with the supplies ideal at the core supply
 pads:
@@ -260,25 +269,27 @@ pads:
 ==========================================  ========  ========  =====  ======
 Load                                        VDD       VSS       Limit  Run
 ==========================================  ========  ========  =====  ======
-1.25 times functional estimate, 80.4 mW     0.805%    0.661%    2%     run 8
-1.25 times shift, 39.3 mW                   0.421%    0.356%    2%     run 8
-functional workload, 43.16 mW               0.315%    0.244%    1.6%   run 9
+1.25 times functional estimate, 80.4 mW     0.469%    0.451%    2%     run 14
+1.25 times functional workload, 40.8 mW     0.315%    0.237%    2%     run 14
+1.25 times shift, 39.3 mW                   0.250%    0.247%    2%     run 14
+functional workload, 43.16 mW (sign-off)    0.230%    0.179%    1.6%   run 14
 ==========================================  ========  ========  =====  ======
 
 The last row is the sign-off IR check, whose 1.6% is the 2% limit scaled
 down by 1.25 to the workload's own power. Every row counts the core's
 current only, and IOVDD and IOVSS are not analysed, because they feed no
-core cell. The maps of both rails at both loads are drawn by
-``make ir-maps``:
+core cell. The maps of both rails at both loads of ``make signoff`` are
+drawn by ``make ir-maps``, on a colour scale that ends at the 2% limit
+(21.6 mV):
 
-=========================  ============================================
-Map                        Load and rail
-=========================  ============================================
-``runs/ir_func_vdd.png``   1.25 times the functional load, VDD
-``runs/ir_func_vss.png``   1.25 times the functional load, VSS
-``runs/ir_shift_vdd.png``  1.25 times the shift load, VDD
-``runs/ir_shift_vss.png``  1.25 times the shift load, VSS
-=========================  ============================================
+=============================  ============================================
+Map                            Load and rail
+=============================  ============================================
+``runs/r14_ir_func_vdd.png``   1.25 times the functional workload, VDD
+``runs/r14_ir_func_vss.png``   1.25 times the functional workload, VSS
+``runs/r14_ir_shift_vdd.png``  1.25 times the shift load, VDD
+``runs/r14_ir_shift_vss.png``  1.25 times the shift load, VSS
+=============================  ============================================
 
 Reset and start-up
 ------------------
@@ -381,7 +392,7 @@ chains each. Chain ``k`` shifts in on ``evt_data[k]`` and out on
 ``scan_clk[k / 2]``. Each group is spread over the whole core, so that
 every shift edge draws on every supply pad. The chain description
 ``doc/scan_chains.txt`` lists every register in shift order, and the
-lengths of run 8's layout are:
+lengths of run 14's layout are:
 
 =====  =============  ======  ===============  =========
 Group  Clock          Chains  Chain lengths    Registers
@@ -443,7 +454,9 @@ each corner's timing view in a session of its own, and then reads every
 view back (``make views-check``). ``build/views/check.txt`` lists what was
 compared, and the target fails on any miss. The slacks are compared with
 the sign-off report of the same layout, so ``make signoff`` runs the
-read-back after the whole sign-off run.
+read-back after the whole sign-off run. On release 1.0 (run 14) all 47
+comparisons passed, and every mode's and corner's worst setup and hold
+from the SPEF views equalled sign-off's within 5 ps.
 
 ==================================  ==========================================  ==========================================
 View                                Made by                                     Read back
@@ -481,9 +494,19 @@ drops by more than 2%.
 Open items
 ----------
 
-* The chip is not signed off. Run 9 ends ``SIGNOFF OPEN`` on the routing
+* The chip is not signed off. Run 14 ends ``SIGNOFF OPEN`` on the routing
   check's count of the 48 signal ports as nets above Metal5, because their
-  only pins are the bond pads' TopMetal2 shapes. It is listed as a fault of
-  the check in ``signoff/pending``.
-* Placement leaves the area north of the schedule banks nearly empty,
-  because its density target fills each region only to 55% (run 12).
+  only pins are the bond pads' TopMetal2 shapes, and the release run ends
+  ``SIGNOFF FAIL`` on the same item, since it allows nothing open. It is
+  listed as a fault of the check in ``signoff/pending``.
+* The falling-edge ``spi_miso`` register's clock arrives 3.472 ns after the
+  ``spi_sclk`` pad, 28 ps inside the 3.5 ns limit (run 14).
+* Placement leaves the north corners beside the histograms nearly empty,
+  because its density target fills each region only to 55% (runs 12 and
+  15).
+* The Liberty views keep the board drivers' ``set_driving_cell`` lines and
+  leave out exceptions with ``-through`` or ``-to``; neither was measured
+  against flat timing.
+* The LEF abstract's TopMetal2 obstruction covers the die and with it the
+  bond pad pins; a router that had to reach those pins would need it cut
+  back.

@@ -220,8 +220,9 @@ delay to hold at the pins with a minimum output delay of 0.
 Floorplan
 ---------
 
-The sizes in this section and under *Size by unit* are those of the run 8
-layout, judged by sign-off run 9. They are printed by
+The sizes in this section and under *Size by unit* are those of release
+1.0's layout, which sign-off run 14 judged; its cells, areas and placement
+are those of run 8. They are printed by
 ``scripts/plan_sizes.tcl`` from the layout's final DEF, its synthesized and
 final netlists and its clock tree report, and can be printed again for any
 later layout::
@@ -346,47 +347,48 @@ Metal5 from the pad to the core centre, where the test clock muxes of all
 four groups sit, and build the four group trees from there.
 
 Before any layout we estimated the delay at the slow corner part by part.
-The run 8 layout, extracted at the slow corner, is set beside it. The
+Release 1.0's layout (run 14), extracted at the slow corner, is set
+beside it. The
 layout's clock report gives the trunk from the pad to the mux and the
 whole delay to each register, so the mux, the tree and the clock gates are
 measured only together. The trunk lengths are the Manhattan distances from
 the pad through the trunk's three buffers to the muxes.
 
 ====================================  ===================  =============================
-Part                                  Estimate             Run 8 layout
+Part                                  Estimate             Run 14 layout
 ====================================  ===================  =============================
-pad and trunk to the test clock mux   1.07 ns (0.37 ns     0.919 to 0.950 ns over 1.89
+pad and trunk to the test clock mux   1.07 ns (0.37 ns     0.936 to 0.969 ns over 1.89
                                       pad, 0.7 ns for      to 2.46 mm (``core_clk``
-                                      2.9 mm of trunk)     0.932 ns, 2.45 mm)
+                                      2.9 mm of trunk)     0.950 ns, 2.45 mm)
 mux, tree and clock gate              1.9 ns               up to 1.95 ns (``core_clk``
                                                            insertion less its trunk)
-pad to register                       3.0 ns               2.481 to 2.885 ns, and
-                                                           3.445 ns at one register
-margin to 3.5 ns                      0.5 ns               0.615 ns, and 0.055 ns at
+pad to register                       3.0 ns               2.536 to 2.906 ns, and
+                                                           3.472 ns at one register
+margin to 3.5 ns                      0.5 ns               0.594 ns, and 0.028 ns at
                                                            that register
 ====================================  ===================  =============================
 
 ==============================  =======  =========  ===============  ==========
 Clock                           Mode     Registers  Insertion (ns)   Skew (ns)
 ==============================  =======  =========  ===============  ==========
-``core_clk``                    func     9,128      2.526 to 2.880   0.354
-``evt_clk``                     func     349        2.481 to 2.705   0.224
-``spi_sclk``, rising edge       func     65         2.690 to 2.850   0.160
-``spi_sclk``, falling edge      func     1          3.445            0
-``scan_clk0``                   shift    2,386      2.585 to 2.885   0.300
-``scan_clk1``                   shift    2,386      2.498 to 2.799   0.300
-``scan_clk2``                   shift    2,386      2.617 to 2.863   0.246
-``scan_clk3``                   shift    2,385      2.530 to 2.837   0.306
+``core_clk``                    func     9,128      2.560 to 2.901   0.340
+``evt_clk``                     func     349        2.536 to 2.726   0.191
+``spi_sclk``, rising edge       func     65         2.711 to 2.862   0.151
+``spi_sclk``, falling edge      func     1          3.472            0
+``scan_clk0``                   shift    2,386      2.593 to 2.906   0.313
+``scan_clk1``                   shift    2,386      2.555 to 2.806   0.251
+``scan_clk2``                   shift    2,386      2.659 to 2.877   0.218
+``scan_clk3``                   shift    2,385      2.566 to 2.854   0.288
 ==============================  =======  =========  ===============  ==========
 
 The one register on the falling edge of ``spi_sclk`` is the SPI slave's
 ``spi_miso``, clocked through an inverter and a clock mux of its own. It
 is the only register near the limit. In shift it takes the rising edge of
-its group's scan clock, at 2.677 ns.
+its group's scan clock, at 2.706 ns.
 
 The four scan clock trunks from the north pads to the centre are matched,
 because their skew is the skew between groups at capture. They measure
-0.933 to 0.941 ns from pad to mux. The ``evt_clk`` tree stays local to the
+0.951 to 0.960 ns from pad to mux. The ``evt_clk`` tree stays local to the
 event pads at the SW corner, and ``spi_sclk`` local to the NW corner.
 ``res_clk`` is taken from group 3's core tree and runs on a trunk of its
 own to its output pad. The tree builder counts the trunk's first buffer as
@@ -423,7 +425,7 @@ progress) counted 49,184 cells and 634 cells a lane. Every lane above 8
 takes the count further from 31,000, so ``NUM_LANES`` is 8 and the planned
 size is corrected to about 44,000 cells. The table gives each unit's cells
 as the flow counts them (``flow/unit_cells.tcl``), after the first
-synthesis, in the synthesized netlist and in the final netlist of run 8,
+synthesis, in the synthesized netlist and in the final netlist of run 14,
 with the unit's cell area in the layout. A unit's count includes its
 SRAMs, and its area leaves them out. The final netlist's top level is
 split by the layout's cell names, and the layout adds 20 antenna diodes

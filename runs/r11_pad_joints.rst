@@ -225,8 +225,22 @@ GDS (``bc81c26``) the same windows show no marker of their own (0 of
 
 A VDD joint on the north and south sides needs no cut, since strap and
 ring side are both TopMetal2. The IR figures above are of the first,
-wider joints. The figures of the joints as built are those of the final
-run (run 14).
+wider joints. On the joints as built, in release 1.0's layout (run 14),
+the same script reads, at 1.25 times each load:
+
+==========================================  ===============  ===============
+Load                                        VDD              VSS
+==========================================  ===============  ===============
+functional workload, core share (32.60 mW)  3.40 (0.315%)    2.56 (0.237%)
+shift (31.40 mW)                            2.70 (0.250%)    2.66 (0.247%)
+functional estimate (64.36 mW)              5.07 (0.469%)    4.87 (0.451%)
+==========================================  ===============  ===============
+
+against 4.58 and 3.50 mV (workload) and 4.55 and 3.84 mV (shift) on run
+8's database without joints. The narrower joints give back a little of the
+first ones' gain (3.28 and 2.46 mV, 2.50 and 2.47 mV). Sign-off's own IR
+check reads 0.230% on VDD and 0.179% on VSS at the workload's whole
+43.16 mW in run 14, against 0.315% and 0.244% in run 9.
 
 Not run or not checked
 ----------------------
