@@ -190,3 +190,59 @@ NCO, the SPI slave and the intake. Each case is now settled in
        is reloaded, and the schedule, histograms and loop lock are flushed
        before events are accepted again.
      - timeline_slip
+
+Review of the layout
+--------------------
+
+A review of the routed layout and its records (runs 7 to 9) raised five
+findings. Each was worked at its cause, and the records give the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 35 20
+
+   * - Finding
+     - Observation
+     - Outcome
+     - Record
+   * - F1
+     - The band above the histograms and the NW and NE corners carry no
+       cells while the south band is packed well above the core's 52%.
+     - The cause is the placement density target (0.55) against free bins
+       29% filled, not the macro placement. A revised macro placement and a
+       lower target (0.45) were each taken through routing and not adopted:
+       the first left the spread as it was, and both took the falling-edge
+       ``spi_miso`` register past the 3.5 ns insertion limit.
+     - ``runs/r12_floorplan.rst``, ``runs/r15_density_probe.rst``
+   * - H1
+     - The worst shift and capture hold path read +0.006 ns in the flow's
+       final report and +0.106 ns in sign-off.
+     - 96.6 ps of the difference is the kit's newer cell Liberty, 3.3 ps the
+       capacitance scaling. The final report now reads the platform's
+       Liberty with sign-off's scaling and gives the same figures; the hold
+       repair margin is 0.1 ns.
+     - ``runs/r10_hold_correlation.rst``
+   * - P1
+     - The core ring was joined to the pad ring's supply bus on the west
+       and east sides only.
+     - Each of the twelve core supply pads now reaches the ring by a strap
+       of its own: nine got a new joint, within the top metals' width and
+       cut rules, and three had one. Sign-off's drop fell from 0.315% to
+       0.230%.
+     - ``runs/r11_pad_joints.rst``, ``runs/r14_release.rst``
+   * - D1
+     - The plan gave a 2,143 um core, a 2.91 mm die and estimated cells per
+       unit.
+     - The plan gives the sizes as built, printed from the layout by
+       ``scripts/plan_sizes.tcl``, and the corrected planned size of about
+       44,000 cells at 8 lanes.
+     - ``doc/plan.rst``
+   * - V1
+     - The hand-off SPEF used typical rules for both corners, since the
+       minimum and maximum rule sets gave 2.3 and 2.9 times the
+       capacitance.
+     - Those sets describe conditions around a nominal set 2.63 times the
+       reference set; the SPEF corners now take the reference rules scaled
+       by 1.12 and 0.88 as sign-off scales them, and their slacks equal
+       sign-off's within 5 ps.
+     - ``runs/r13_views.rst``
