@@ -501,3 +501,326 @@ chain hides; those faults are now detected in capture. T5: the draw is
 stratified and every fault on the listed structures is injected. T6: each
 load ends with an idle vector, and the timed simulation runs one capture
 pattern of each group and the reset pattern at both corners.
+
+Review of the memory test plan
+------------------------------
+
+The memory test of release 1.3 (*Owyhee-RTR plan*, *Memory test*, and
+*Owyhee-RTR interface*, *Memory test*) was reviewed before its RTL. We
+worked the cases below through the controller, the collars, the fold, the
+scan protocol and the SPI rules, using release 1.2's RTL of the wrappers,
+the schedule, the histogram, the register file and the core, the kit's SRAM
+models and netlists, and the slow-corner Liberty of the SRAMs and the
+standard cells. Nothing was simulated, and every delay and energy below is
+an estimate from those tables. Where a worked case needs a fix from the
+first table, the fix is assumed in the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The compare registers sit in the wrappers, which are instantiated
+       in ``sched_store`` and ``range_match``, and both units take
+       ``core_rst_n``. The run holds that reset low from the cycle after
+       the start until ``done``, so a wrapper's fail flag and failing bit
+       are cleared in every cycle of the run. With a bit of bank 2 stuck
+       in the array, ``MBIST_STATUS`` still reads 0x0002 at the end and
+       every macro passes. Left without a reset, the flag takes the
+       macro's unknown output at power-up, before any read.
+     - serious
+     - The wrapper's compare registers are cleared by the register
+       file's reset (``rst_n`` alone, synchronised), never by the core
+       reset, and load only in the cycle that follows a test read. The
+       plan says so under *Collars and compare*.
+     - bench run mbist with a bit forced in an array, four-state reset
+       simulation
+   * - M2
+     - The compare is registered in the cycle after the read, so its path
+       starts at the macro's clock-to-output (7.27 to 7.41 ns at the slow
+       corner for the 1024x64 and 1024x32 macros at light load). The
+       architecture allows only the bypass multiplexer in that cycle and
+       leaves about 1.4 ns for skew and OCV. The compare adds an
+       exclusive or and a 64-input reduction (``sg13g2_xor2_1``,
+       ``nor4``, ``nand4``, ``nor4`` at 0.2 to 0.65 ns each at 23 fF),
+       about 1.2 to 2.2 ns for the flag alone, and then the lowest-bit
+       encoder, so the path fails setup by about 1 ns. The plan also does
+       not say whether the comparator takes the array's output or the
+       read data after the bypass. Taken from the array, it captures an
+       unknown value into scan registers in every capture of group 0.
+     - serious
+     - The read word is registered at the macro's pins after the bypass
+       multiplexer (320 new registers, since the functional pin registers
+       are in core reset and hold only 60 of the schedule's 64 bits). The
+       compare and the flag are registered in the next cycle, and the
+       lowest failing bit in the one after, or in the controller. The
+       latency from a read to the controller, the 20,485-cycle figure and
+       the rule that ``done`` rises only after the last read's result is
+       recorded are written down once in *Owyhee-RTR interface*.
+     - sign-off timing (``func``, slow corner), bench run mbist with a
+       fault at address 1023 of element 5 of the checkerboard, the last
+       read
+   * - M3
+     - The release exists to lift test coverage to 99%, but the fold
+       leaves most of run 20's SRAM-only faults where they are. Run 20
+       counts 405,961 faults in the coverage and 7,259 not covered, and
+       99% allows 4,059. Of the 7,210 SRAM-only faults, 2,188 are on
+       macro pins and stay untestable by design, so at least 3,200 of the
+       other 5,022 must become observable. Most are hold delays, and run
+       20 shows where the hold repair puts them: the delays before
+       ``B_DIN[5]`` (``hold16003`` to ``hold16005``, ``hold16051``) are
+       behind the bypass's tap although the data pins have been observed
+       since release 1.1. The fold's tap at the collar's output is a tap
+       of the same kind, so it recovers the address and enable drivers,
+       a few hundred faults, and coverage stays near 98.3%. The plan gives
+       no figure for release 1.3.
+     - serious
+     - The plan derives the expected coverage from run 20's breakdown and
+       picks one of two ways. Either the fold taps the macro's input nets
+       after the hold delays and repair buffers (the fold's cells moved
+       onto the net at the pin after each repair, which changes no logic
+       because those cells only copy their input), or the faults that the
+       memory test detects are counted in a class of their own, shown by
+       injecting them into bench run mbist on the netlist, with the
+       coverage rule changed to say so.
+     - make atpg (coverage and class counts), make patterns-inject
+   * - M4
+     - The plan does not say what the data bus carries in a read cycle.
+       If it carries the expected value, a schedule bank whose
+       ``A_WEN`` pin is stuck at 1 turns every read into a write-through
+       (``A_REN`` is high on reads), which writes the expected word and
+       returns it. All six elements pass, while in function every search
+       read overwrites the entry. The fault lies between the fold's tap
+       and the pin, so scan does not see it either.
+     - moderate
+     - In a read cycle the controller drives the complement of the
+       expected value, which in March C- is the element's write value
+       (and 1 in element 5 with ``v`` = 0). The stuck write enable then
+       fails in element 1 at address 0, bit 0 (``MBIST_FAIL`` high word
+       0x000A, low word 0x0000 for bank 2). *What stays untested* adds
+       the enables stuck at their active value (``A_MEN`` on every
+       macro, ``A_REN`` of a bank), which neither the test nor the
+       function shows.
+     - bench run mbist with ``A_WEN`` of bank 2 forced to 1
+   * - M5
+     - The controller's clock gate opens only for an accepted start, a
+       run and the reset. With ``intake_enable`` set and no run, a write
+       of ``mbist_start`` is refused, but the gate stays closed and
+       ``rejected``, a controller register, is never set, against
+       *Requests that meet*.
+     - moderate
+     - The gate opens for every write of ``mbist_start`` and for the
+       reset. The start's acceptance is decided inside the gated domain.
+     - bench run mbist (a start with ``CTRL`` = 0x0001, then a second
+       start during a run)
+   * - M6
+     - The checkerboard ``v ^ j[0] ^ a[0]`` is a logical pattern. The
+       kit's netlists of both macros decode ``A_ADDR[9:2]`` into 256 word
+       lines and ``A_ADDR[1:0]`` into the four bit-line pairs of each data
+       bit (two columns, top and bottom half). Words ``a`` and ``a + 4``
+       are then vertical neighbours and hold the same value in both
+       backgrounds, and since each bit spans four columns, the ``j[0]``
+       term does not alternate the physical columns. No cell has opposite
+       values above and below it, which is what the background is for.
+     - moderate
+     - The background follows the physical row and column:
+       ``v ^ a[2] ^ a[c]``, where ``a[c]`` is the address bit that picks
+       the column, independent of ``j``. The plan cites the macro's
+       netlist for the mapping, and the choice of ``c`` is checked
+       against the macro's layout before the RTL is written.
+     - bench run mbist (the written words against the model)
+   * - M7
+     - In the test every macro makes one access a cycle, half reads and
+       half writes. The slow-corner Liberty gives 86.2 and 68.0 pJ a
+       write and a read for the 1024x64 macro and 46.0 and 36.1 pJ for
+       the 1024x32, so the six macros draw 391 pJ a cycle (39.1 mW),
+       more than the workload's whole core (32.6 mW in run 14, clock tree
+       included). With the clock tree (9.9 mW) a cycle draws about
+       490 pJ, 453 pC, which droops the 4.90 nF of decap by about 93 mV
+       against 62 mV for the workload and the 36 mV budget. The static IR
+       check runs at 1.25 times the workload, 41.3 mW, below the test's
+       own load. The plan names the load but gives no figure or check.
+     - moderate
+     - The plan gives this estimate, the static IR and current density
+       checks take 1.25 times the memory test's load where it exceeds
+       the workload's, from bench run mbist's activity, and the droop
+       table gets a row for it. If the droop is not accepted, the test
+       runs the schedule pair and the histograms on alternate cycles at
+       twice the test time.
+     - make ir-func, make current-density, bench run mbist (activity)
+   * - M8
+     - The enables are gated with ``~scan_en``, which holds them off in
+       shift only. In a capture of group 0 every macro makes an access
+       from the random load: up to 509 pJ on that edge (four writes and
+       both histogram ports), beside the group's own 314 pJ of a shift
+       edge. The gate's ``scan_en`` input stuck at its passing value is
+       seen by no pattern, since shift observes no functional path, and
+       the arrays are then accessed on every group 0 shift edge.
+     - minor
+     - Gate the enables with ``~test_mode``. The memory test runs with
+       ``test_mode`` low, scan never reaches an array, and the gate's
+       second input is held by ``test_mode`` (blocked) instead of
+       undetected.
+     - make atpg (class of the gate's faults), make test-power
+   * - M9
+     - The plan argues that a single stuck-at fault changes one input of
+       each fold gate at most. If the controller forms the checkerboard
+       data from its address bit 0, the net of that bit reaches both
+       ``A_DIN[0]`` and ``A_ADDR[0]`` and cancels in fold bit 0 (and in
+       bit 10 of a histogram through ``B_ADDR[0]``). The fault still
+       shows in bits 2 to 8, so it is detected, but the stated rule is
+       wrong.
+     - minor
+     - The plan states the rule as it holds: every net that reaches the
+       fold changes exactly one input of at least one fold gate. The
+       controller registers its data bits, so no net is shared between a
+       data pin and the address bit folded into the same bit.
+     - make atpg, make patterns-inject (that net)
+   * - M10
+     - A core soft reset written five cycles before ``done`` starts its
+       16 cycles, so the datapath leaves reset 11 cycles after ``done``
+       rises, while *Start and the core reset* says it restarts when
+       ``done`` rises.
+     - minor
+     - The datapath leaves reset at the later of ``done`` rising and the
+       end of the soft reset's 16 cycles.
+     - bench run mbist (soft reset in the last 16 cycles)
+   * - M11
+     - ``rst_n`` low during a run switches the collars and clears the
+       functional enables asynchronously, at any point of the macro's
+       1 ns hold window, so the word accessed in that cycle may be
+       corrupted. The interface says the macros keep what the run wrote,
+       which no port can show and which is not assured.
+     - minor
+     - The interface says the contents are undefined after ``rst_n`` and
+       unused, because the schedule's count restarts at 0 and both
+       histogram halves are cleared before use.
+     - bench run mbist (``rst_n`` in mid-run, then a marker ranged)
+   * - M12
+     - *Owyhee-RTR integration notes* still say that each wrapper hands its
+       write data to the read side and that the arrays are not tested,
+       and give the tester no memory test. The tester needs the clocks
+       (``core_clk`` at 100 MHz, ``test_mode`` low, ``evt_clk`` not
+       needed for the test), the SPI sequence, the wait and the passing
+       value.
+     - minor
+     - *Scan test* and *Production test patterns* describe the fold, and a
+       new section gives the sequence: release ``rst_n``, write 0x0001
+       to ``MBIST_CTRL``, wait at least 205 us, read ``MBIST_STATUS``
+       (0x0002 passes) and on a failure ``MBIST_FAIL``, low word first.
+     - integration notes
+   * - M13
+     - *Production test* says that ``make atpg`` fails if any fault is
+       left undetected, while run 20 ends with 33 undetected faults and
+       the target's rule fails only on the coverage outside the
+       SRAM-only faults.
+     - minor
+     - The plan states the rule that ``make atpg`` applies, and the
+       memory test's effect on the counts (M3).
+     - make atpg
+
+Cases that hold
+~~~~~~~~~~~~~~~
+
+These cases give a defined outcome once the fixes above are made, and
+they are the expectations that the testbench checks. Macro numbers and
+the layout of ``MBIST_FAIL`` are those of *Owyhee-RTR interface*,
+*Memory test*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Case
+     - Outcome
+     - Covered by
+   * - ``A_ADDR[3]`` of bank 2 stuck at 0 between the collar and the
+       macro
+     - Element 0 writes words 8 to 15 of every block of 16 into words 0
+       to 7. Element 1 writes 1 at address 0, then reads address 8 from
+       that word and gets 1. The first failure is background 0, element
+       1, address 0x008, bit 0. ``MBIST_FAIL`` reads 0x0008 and 0x000A,
+       and ``MBIST_STATUS`` reads 0x0406 after ``done``.
+     - bench run mbist
+   * - The same pin stuck at 1
+     - Addresses 0 to 7 reach words 8 to 15, and element 1 writes 1 into
+       word 8 at address 0, so the read of address 8 fails. The record is
+       the same as for stuck at 0.
+     - bench run mbist
+   * - Histogram half 0, 0x011 and 0x111 on one row of the port B decoder
+       (writes to 0x111 land in 0x011)
+     - The cell of 0x111 is never written, and port A reads it. It fails
+       in element 1 at 0x111 if it holds a 1 (``MBIST_FAIL`` 0x0111 and
+       0x000C), otherwise in element 2 at 0x111, bit 0 (0x0111 and
+       0x0014). With the other order (writes to 0x011 land in 0x111) it
+       fails in element 1, at 0x011 or at 0x111. ``MBIST_STATUS`` reads
+       0x1006.
+     - bench run mbist
+   * - The same pair on the port A decoder
+     - Reading 0x111 from the row of 0x011 fails in element 1 at 0x111,
+       bit 0. Reading 0x011 from the row of 0x111 fails in element 3 at
+       0x011, bit 0 (``MBIST_FAIL`` 0x0011 and 0x001C).
+     - bench run mbist
+   * - ``A_MEN`` or a bank's ``A_REN`` stuck at 0, ``A_WEN`` stuck at 0
+     - Reads return the output of the last read or nothing is written,
+       so the word at address 0 fails in element 1 or, if it holds 0, in
+       element 2.
+     - bench run mbist
+   * - A start while an event is offered every cycle, ``CTRL`` = 0
+     - Accepted. From the next cycle events are held off and counted in
+       ``EVENTS_HELD`` (about 20,485 in one run, modulo 2\ :sup:`16`).
+       After the run the timeline restarts and events are discarded until
+       ``timeline_valid``.
+     - bench run mbist
+   * - A second start during a run, a start with a ``CTRL`` enable
+     - ``rejected`` is set, nothing else changes, and the run still ends
+       20,485 cycles after its own start. A start in the cycle in which
+       ``running`` reads 0 again is accepted.
+     - bench run mbist
+   * - ``rst_n`` low during a run
+     - ``MBIST_STATUS`` and ``MBIST_FAIL`` read 0. After the restart the
+       first marker is ranged against markers written after the reset
+       only.
+     - bench run mbist
+   * - Core soft reset or ``evt_soft_reset`` during a run
+     - The run goes on and its record is unchanged.
+     - bench run mbist
+   * - ``MBIST_STATUS`` read over SPI while the controller changes it
+     - The register file samples the word in one core cycle, between the
+       address byte and the ready flag, so ``running`` and ``done`` are
+       never both 1. ``MBIST_FAIL`` changes once per run, and its low
+       word takes the snapshot, so a read before the first failure gives
+       0 in both words.
+     - bench run mbist
+   * - Scan capture with the controller's state random, the collars
+       selecting it
+     - ``core_soft_reset`` is masked by ``test_mode`` in the register
+       file, so no loaded value reaches a reset. The macros may be
+       written at the capture edge of group 0, and every read side takes
+       the fold, so no unknown value is captured (M2 puts the comparator
+       after the bypass). The power of that edge is M8.
+     - make scan-sim, make patterns-check
+   * - Stale contents after a run
+     - The banks hold the checkerboard with ``v`` = 0. The write count
+       restarts at 0 and masks every index not written since, so no
+       stale word is read as a marker epoch. Both histogram halves are
+       cleared (1,024 cycles) before a marker is accepted, and a marker
+       during the clear is dropped and counted.
+     - bench run mbist (a marker ranged after the run)
+   * - The collar on the paths into the macros
+     - The macros need no setup on address and data at the slow corner
+       (-0.1 to -1.3 ns) and 0.4 to 1.2 ns of hold. A multiplexer of
+       about 0.3 ns leaves about 8 ns of setup slack on a register to pin
+       path, also with the controller's bus buffered across the core, and
+       takes part of the hold delay.
+     - sign-off timing
+   * - The run time
+     - March C- makes 10 operations an address, 10,240 a background and
+       20,480 for both, 204.85 us with the five cycles of start and end.
+       M2 adds the compare stages to the five cycles.
+     - bench run mbist

@@ -536,6 +536,7 @@ Address    Register, bits             Access  Reset   Field
 0x08       ``BIN_SHIFT`` [4:0]        RW      12      ``bin_shift``
 0x09       ``SEARCH_LAG`` [11:0]      RW      0       ``search_lag``
 0x0A       ``HIST_MARKERS`` [15:0]    RW      64      ``hist_markers``
+0x0B       ``MBIST_CTRL`` [0]         pulse   0       ``mbist_start``
 0x10-0x17  ``MARKER_PATTERN``         RW      0       ``marker_pattern``, 128 bits
 0x18-0x1A  ``NCO_PHASE``              RW      0       ``nco_phase_init``, 48 bits
 0x1C-0x1E  ``NCO_RATE``               RW      0       ``nco_rate_init``, 48 bits
@@ -553,8 +554,9 @@ Writing ``core_soft_reset`` ignores ``nco_load`` in the same write.
 Status
 ~~~~~~
 
-The status forms ``rtr_status_t``. Everything except ``EVENTS_HELD`` and
-the settings is reset by a core reset, and the flush of a restart clears the
+The status forms ``rtr_status_t``. Everything except ``EVENTS_HELD``, the
+memory test's ``MBIST_STATUS`` and ``MBIST_FAIL`` and the settings is reset
+by a core reset, and the flush of a restart clears the
 values marked F.
 
 =========  ======================  ======  ===================================
@@ -586,6 +588,8 @@ Address    Register, bits          Access  Field
 0x58-0x5A  ``OFFSET_SUM``          RO      ``offset_sum``, 48 bits (F)
 0x5C-0x5E  ``DRIFT_SUM``           RO      ``drift_sum``, 48 bits (F)
 0x60-0x62  ``FIRST_TICK``          RO      ``first_tick``, 48 bits
+0x63       ``MBIST_STATUS``        RO      memory test status, rst_n only
+0x64-0x65  ``MBIST_FAIL``          RO      first failure, 23 bits, rst_n only
 =========  ======================  ======  ===================================
 
 Resets
@@ -612,6 +616,9 @@ core soft reset          The core datapath (everything but the register
                          is 1. Its tick counter returns to 0 and events are
                          ignored. The core sees the reset and restarts the
                          timeline, which completes after the bit is cleared.
+memory test run          The core datapath is held in reset from the
+                         cycle after the start until ``done`` rises, as
+                         by a core soft reset (*Memory test*).
 ``spi_csn`` high         The slave's bit counter and shift register are
                          reset. A partial frame is dropped. A completed
                          write still crossing to the core is not affected.
@@ -642,7 +649,159 @@ SPI write and any other core update        none exist, settings are written
 range and marker packet in one cycle       range packet first
 received marker during histogram clear     dropped and counted
 event in the first cycle after a reset     held off or discarded, counted
+memory test start during a run             not accepted, ``rejected`` set,
+                                           the run goes on
+memory test start with a ``CTRL`` enable   not accepted, ``rejected`` set
+event during a memory test                 held off and counted in
+                                           ``EVENTS_HELD``
+read of ``MBIST_STATUS`` during a run      the value of one core cycle
 =========================================  ==================================
+
+Memory test
+-----------
+
+The memory test writes and reads all six SRAM macros through their
+functional pins, at the core clock, in the functional mode. Software starts
+it with ``mbist_start`` and reads the outcome from ``MBIST_STATUS`` and
+``MBIST_FAIL``. Macros are numbered 0 to 3 for schedule banks 0 to 3 and
+4 and 5 for histogram halves 0 and 1.
+
+Algorithm
+~~~~~~~~~
+
+The test is March C- run twice, first with the solid background and then
+with the checkerboard. Each run has six elements, and every macro takes one
+operation per core cycle, all six in step:
+
+=======  ===========  ====================================
+Element  Order        Operations at each address
+=======  ===========  ====================================
+0        0 to 1023    write 0
+1        0 to 1023    read 0, write 1
+2        0 to 1023    read 1, write 0
+3        1023 to 0    read 0, write 1
+4        1023 to 0    read 1, write 0
+5        0 to 1023    read 0
+=======  ===========  ====================================
+
+With the solid background, value ``v`` is ``v`` in every bit. With the
+checkerboard, every bit of the word at address ``a`` is
+``v ^ a[0] ^ a[2]``. The macros take their row from address bits 9:2 and,
+for each data bit, one of four neighbouring columns from bits 1:0, so this
+word alternates between neighbouring cells of a row and of a column. All
+64 bits of a schedule bank word are written and compared, including the
+four that the schedule leaves at 0, and all 32 of a histogram word. In a
+read cycle the test drives the complement of the expected word onto the
+data pins, so that a write enable stuck on shows as a failing read. A schedule bank reads and writes through its one port. A
+histogram half is written through port B and read through port A, as in
+function, and the two ports never address the same word in one cycle.
+
+A read's word is registered in its wrapper in the cycle after the read and
+compared in the next with the value that the element expects. The test runs
+to its end whatever fails, so every macro gets a verdict. The first
+failure is the earliest compare that differs; where several macros differ
+in that compare, it is the lowest macro number, and within the word it is
+the lowest failing bit.
+
+A run takes 20,480 operation cycles. From the core cycle in which the
+register file applies the start to the cycle in which ``done`` reads 1 it
+takes 20,485 core cycles, 204.85 us at 100 MHz.
+
+Start and the core reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A start is accepted when no run is in progress and ``CTRL`` bits 4:0
+(``intake_enable``, ``acq_enable``, ``range_enable``, ``loop_enable`` and
+``result_enable``) are all 0. An accepted start clears ``done``, ``fail``,
+``rejected``, the macro flags and ``MBIST_FAIL``, and sets ``running``. A
+start that is not accepted, a second start during a run included, changes
+nothing but ``rejected``, which it sets; the run in progress goes on.
+
+From the cycle after an accepted start until the run ends, the controller
+holds the core datapath in reset, as a core soft reset does: the status
+except ``EVENTS_HELD`` is reset, the event side holds off events and counts
+them in ``EVENTS_HELD``, and the schedule and histograms are taken over by
+the test. When ``done`` rises the controller lets the core reset go, and
+the datapath restarts as after a core soft reset (or when a core soft reset
+written during the run ends, if that is later): the schedule's count
+starts at 0, so no index that the test wrote is read as a marker epoch, the
+range matcher clears both histogram halves before it accepts a marker, the
+timeline restarts and the NCO waits for a new load. No other reset is
+needed, and settings keep their values. The schedule banks then hold the
+checkerboard with ``v`` = 0, and the histogram halves hold 0 once cleared.
+
+``rst_n`` low during a run stops it at once: ``MBIST_STATUS`` and
+``MBIST_FAIL`` clear, and the macros keep what the run had written, except
+that the word accessed at the edge on which ``rst_n`` falls is undefined.
+A core soft reset or ``evt_soft_reset`` during a run has no effect on the
+run; the datapath stays in reset until the run ends. A start that is not
+accepted still opens the controller's clock for one cycle, to set
+``rejected``.
+
+Registers
+~~~~~~~~~
+
+``MBIST_CTRL`` (0x0B) bit 0, ``mbist_start``, starts a run when written
+with 1 and reads 0.
+
+``MBIST_STATUS`` (0x63):
+
+=======  ==============  =============================================
+Bits     Field           Meaning
+=======  ==============  =============================================
+0        ``running``     a run is in progress
+1        ``done``        the last accepted run has ended
+2        ``fail``        a compare of the last run has failed
+3        ``rejected``    a start was not accepted since the last
+                         accepted start
+13:8     ``macro_fail``  bit ``8 + m`` is set once macro ``m`` has
+                         failed a compare in the last run
+=======  ==============  =============================================
+
+``MBIST_FAIL`` (0x64 and 0x65) is a wide status value, 23 bits, read low
+word first:
+
+=======  ===============  ===============================================
+Bits     Field            Meaning
+=======  ===============  ===============================================
+9:0      ``address``      address of the first failure
+15:10    ``bit``          lowest failing bit of that word
+18:16    ``macro``        macro number, 0 to 5
+21:19    ``element``      March element, 0 to 5
+22       ``background``   0 solid, 1 checkerboard
+=======  ===============  ===============================================
+
+``MBIST_FAIL`` is 0 until the first failure and then keeps its value until
+the next accepted start. ``fail``, the macro's flag and ``MBIST_FAIL`` are
+set in the same cycle. Each read of a register returns its value in one
+core cycle, so a read of ``MBIST_STATUS`` during a run is consistent within
+its word: ``running`` and ``done`` are never both 1, and ``fail`` is never 1
+without its macro's flag and the record. Software polls ``MBIST_STATUS``
+until ``done`` is 1, and then reads ``MBIST_FAIL``, low word first.
+
+Test modes
+~~~~~~~~~~
+
+The controller's registers are on the scan chains like every other. Each
+macro's enable pins are held off while ``scan_en`` is high, so a scan load
+writes and reads no array. In the test modes each wrapper hands the read
+side, in place of the array's output, the data at the macro's data pins
+with the macro's address and enable pins folded into it by exclusive or:
+
+===================  ==================================================
+Wrapper              Read data in the test modes
+===================  ==================================================
+schedule bank        the data pins, with bits 9:0 exclusive
+                     or the address, bit 10 the enable, bit 11 the write
+                     enable, bits 15:12 data pins 63:60 and bit 16 the
+                     read enable
+histogram half       the port B data pins, with bits 9:0 exclusive or
+                     the port A address, bits 19:10 the port B address,
+                     bit 20 the port A enable and bit 21 the port B enable
+===================  ==================================================
+
+All of these are taken at the macro's side of the memory test's multiplexer,
+so a scan capture observes the multiplexer and everything before it.
 
 Scan
 ----
@@ -659,7 +818,8 @@ is valid from 16 ns before the group's next rising edge. For capture,
 ``scan_en`` goes low and exactly one group's clock is pulsed once, at least
 one test period (40 ns) after group 3's last shift edge. The other three
 clocks stay low. Shifting resumes at least one period after the capture
-pulse. In test mode the SRAM outputs are replaced by their write data, so
+pulse. In test mode the SRAM outputs are replaced by their write data
+with the address and enables folded in (*Memory test*, *Test modes*), so
 no unknown value reaches a register in capture.
 
 With ``test_mode`` high every register takes its group's scan clock in

@@ -566,6 +566,117 @@ cross-section of its own metal between bond pad and supply bus. On release
 1.2 the worst element is a Metal1 rail at 0.095 of its limit, the worst
 pad 0.076 and the worst clock trunk 0.037 (run 20).
 
+Memory test
+-----------
+
+Release 1.2's patterns leave the six SRAM arrays untested, and the 7,210
+faults whose only loads are SRAM inputs cap its test coverage at 98.22%
+(*Production test*), since each wrapper hands its write data to the read
+side in the test modes and the address and enable pins reach no register.
+Release 1.3 adds a memory test controller, a collar at each macro's
+functional pins and a fold of the macro's address and enables into the
+test-mode read data. What software sees is specified in *Owyhee-RTR
+interface*, *Memory test*.
+
+Controller
+~~~~~~~~~~
+
+``mem_bist`` runs March C- with a solid and a checkerboard background on
+all six macros in step, one operation per core cycle, 20,480 cycles in
+all. It holds a background bit, a three-bit element, a ten-bit address and
+a read or write phase, and drives one shared operation to every collar:
+select, enable, write, address and one data bit, which the collar copies to
+every data pin, and, two cycles behind, a compare flag and the expected
+bit. The checkerboard is ``a[0] ^ a[2]`` of the address, since the macros
+take their row from address bits 9:2 and a data bit's column from bits 1:0.
+In a read cycle the data pins carry the complement of the expected word,
+so that a write enable stuck on writes a word that the read then fails. The macros' own BIST ports stay tied off:
+driving them would test a path that the function never uses and add 888
+pins that scan can't observe.
+
+It sits in the core domain on ``clk_core[0]``, the group that clocks both
+macro-owning units, behind its own clock gate, which opens for a start
+(accepted or not, so that a refused one sets ``rejected``), a run and the
+reset. Its registers clear on ``rst_n``
+alone, like the register file's, so a core soft reset can't stop a run.
+While it runs it holds the core datapath in reset through the register
+file's soft-reset register, which keeps the reset free of glitches and
+makes the end of a run a core soft reset: the schedule's count starts at
+0 and the histograms are cleared before use, so nothing that the test
+wrote is read as data.
+
+Collars and compare
+~~~~~~~~~~~~~~~~~~~
+
+Each wrapper gains a two-input multiplexer on every functional macro input
+(enable, write enable, address and data; for a histogram half the port A
+enable and address and the port B enable, address and data), selected by
+the controller. The test therefore reaches the array through the pins, the
+hold buffers and the wires that the function uses, at speed. The macro's read
+clock-to-output takes most of a cycle at the slow corner, so the wrapper
+registers the read word (after the test-mode multiplexer, so that no
+unknown value reaches a scan register) in the cycle after the read and
+compares it in the next with the expected value, registering a fail flag
+and the lowest failing bit. The controller takes the first failure from
+the six wrappers' flags three cycles after the read. The word register,
+the comparator and its seven registers stay in the wrapper, so that only
+one shared operation bus and seven bits a macro cross the die. The
+wrapper's fail registers clear on ``rst_n`` alone, like the controller's.
+
+The enables at the macro pins are ANDed with ``~scan_en``, so a scan load,
+whose loaded state is random, accesses no array. In capture they pass, so
+that the fold observes the enable path; a capture pulse may then access a
+macro once with random pins, which the bypass keeps away from every
+register.
+
+Fold
+~~~~
+
+In the test modes the read data of each wrapper is its data pins with the
+address and enable pins folded in by exclusive or, all taken at the
+macro's side of the collar (*Owyhee-RTR interface*, *Memory test*, *Test
+modes*). Each read-data bit takes at most one pin besides its data pin. The
+schedule's data pins 63:60, which no reader uses, are folded into bits
+15:12, and its read enable, which the wrapper derives, into bit 16. The
+fold and the test-mode multiplexer are kept cells (``u_fold_xor``,
+``u_read_mux``) so that the flow can find them: after each hold and design
+repair of the routed layout, ``flow/fold_taps.tcl`` moves every fold input
+that sits on a chain of buffers or delay cells in front of a macro pin to
+the net at the pin itself, so that scan observes the chain too.
+
+What scan then can't observe is the macro pins themselves, the tied-off
+BIST, mask and delay pins, and whatever lies between the fold's tap and a
+pin where two pins share a net (the histogram's enables). The memory test
+drives and reads the functional pins through the array. Release 1.2 had
+7,210 faults behind the SRAMs; the macro pins among them are 2,188, so
+that with the taps at the pins the coverage limit rises from 98.22% to
+about 99.4%.
+
+Timing, placement and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The collar adds one multiplexer to each path into a macro; the layout's
+record gives those paths' slow-corner slack before and after it.
+The compare path starts at the macro's read clock-to-output, the slowest
+SRAM path, and crosses a 64-bit comparison and a priority encoder inside
+the wrapper before its register. The controller's operation bus spans the
+four banks and the two halves, so the controller belongs between them,
+and each collar by its macro's pins.
+
+During the test every macro does one access each cycle while the rest of
+the core is held in reset. The macros' access energy then sets the load,
+which the power checks take beside the workload and shift
+(*Power grid*).
+
+What stays untested
+~~~~~~~~~~~~~~~~~~~
+
+The test finds stuck cells, transition faults, the coupling faults that
+March C- detects, address decoder faults, and stuck or bridged pins
+between the collar and the array. It doesn't find data retention faults,
+faults that need a pattern other than the two backgrounds, or faults of
+the tied-off BIST ports and of the BIST multiplexers inside the macros.
+
 Production test
 ---------------
 
