@@ -9,7 +9,6 @@
     "rtl/lib/rtr_test_mux.sv",
     "rtl/lib/rtr_reset_sync.sv",
     "rtl/lib/rtr_scan_tie.sv",
-    "rtl/lib/rtr_fold_bit.sv",
     "rtl/lib/rtr_sched_ram.sv",
     "rtl/lib/rtr_hist_ram.sv",
     "rtl/evt_fifo.sv",
@@ -33,7 +32,6 @@
     "rtl/spi_slave.sv",
     "rtl/reg_file.sv",
     "rtl/spi_regs.sv",
-    "rtl/mem_bist.sv",
     "rtl/result_tx.sv",
     "rtl/rtr_core.sv",
     "rtl/owyhee_rtr.sv"
