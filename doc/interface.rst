@@ -660,6 +660,9 @@ read of ``MBIST_STATUS`` during a run      the value of one core cycle
 Memory test
 -----------
 
+The memory test and its registers belong to release 1.3. The RTL of
+release 1.2, which is the current one, has none of them.
+
 The memory test writes and reads all six SRAM macros through their
 functional pins, at the core clock, in the functional mode. Software starts
 it with ``mbist_start`` and reads the outcome from ``MBIST_STATUS`` and
