@@ -13,6 +13,7 @@ include tests/scan/scan.mk
 include scripts/power/power.mk
 include tests/unit/unit.mk
 include flow/views.mk
+include flow/sram_liberty.mk
 include dft/atpg.mk
 include dft/validate.mk
 include dft/sdf.mk

@@ -1,5 +1,6 @@
 # Routed-design ECO in all three modes: hold at the fast corner, then slew,
-# capacitance and fanout at the slow corner, one corner to a session
+# capacitance and fanout at the slow corner, one corner to a session, and
+# last the fold taps moved to the SRAM pins' nets
 
 set phase $::env(ECO_PHASE)
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -65,6 +66,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 global_route -start_incremental
 if { $phase eq "hold" } {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+} elseif { $phase eq "taps" } {
+  source [file join [file dirname [info script]] fold_taps.tcl]
+  set block [ord::get_db_block]
+  fold_taps_unroute [fold_taps_sweep $block [fold_taps_move $block]]
 } else {
   # The limits hold on the test controls' nets too, although every mode holds
   # them constant, so their case analysis is lifted for this repair. Sign-off

@@ -9,7 +9,7 @@ ROUTE_SCRIPTS := flow/route_layers.tcl flow/cts_modes.tcl
 $(eval $(call content_stamp,cts,$(CTS_SCRIPTS) constraints/owyhee_rtr_shift.sdc constraints/owyhee_rtr_capture.sdc))
 $(eval $(call content_stamp,route,$(ROUTE_SCRIPTS)))
 $(eval $(call content_stamp,decap,flow/decap.tcl))
-$(eval $(call content_stamp,eco,flow/eco.tcl flow/eco_parasitics.tcl flow/cts_modes.tcl))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/eco_parasitics.tcl flow/cts_modes.tcl flow/fold_taps.tcl))
 $(eval $(call content_stamp,fill,flow/fill.tcl))
 $(eval $(call content_stamp,gds_fill,flow/gds_fill.drc))
 $(eval $(call content_stamp,gds_merge,flow/gds_merge.py))
@@ -76,12 +76,16 @@ $(FLOW_REPORTS)/route_timing.txt: $(FLOW_RESULTS)/5_route.odb flow/route_report.
 
 # Last repairs on the routed database: hold with the fast corner alone, as
 # sign-off times it, then slew, capacitance and fanout with the slow one.
+# The fold taps then move to the SRAM pins' nets, after every buffer that
+# the repairs put in front of a pin.
 eco: $(FLOW_RESULTS)/6_0_eco.odb
 
 $(FLOW_RESULTS)/6_0_eco.odb: $(FLOW_RESULTS)/5_route.odb $(call stamp,eco)
 	ECO_PHASE=hold ECO_INPUT=5_route ECO_OUTPUT=6_0_eco_hold \
 	  $(ROUTE_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco_hold CORNERS=fast
-	ECO_PHASE=design ECO_INPUT=6_0_eco_hold ECO_OUTPUT=6_0_eco \
+	ECO_PHASE=design ECO_INPUT=6_0_eco_hold ECO_OUTPUT=6_0_eco_design \
+	  $(ROUTE_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco_design CORNERS=slow
+	ECO_PHASE=taps ECO_INPUT=6_0_eco_design ECO_OUTPUT=6_0_eco \
 	  $(ROUTE_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco CORNERS=slow
 
 # Metal fill in the database, so that the router's wires and the cells'
