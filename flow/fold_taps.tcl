@@ -43,6 +43,7 @@ proc fold_tap_macro_pin { wrapper bit tap } {
 # Moves every tap; returns the nets whose pins changed
 proc fold_taps_move { block } {
   set touched {}
+  set moved_taps {}
   set moved 0
   set at_pin 0
   set internal 0
@@ -88,12 +89,35 @@ proc fold_taps_move { block } {
         continue
       }
       $tap disconnect
-      $tap connect $target
-      lappend touched $net $target
+      dict lappend moved_taps [$target getName] $tap
+      lappend touched $net
       incr moved
     }
   }
-  puts "Fold taps moved to the SRAM pins' nets: $moved, already on them: $at_pin, behind a fold: $internal"
+
+  # Taps buffered
+  # One buffer beside the net's driver takes the taps that moved onto a pin
+  # net, so that their wires and the collar nets that synthesis shares
+  # between banks load that net with one input only.
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+  set count 0
+  dict for {target_name taps} $moved_taps {
+    set target [$block findNet $target_name]
+    set driver [[$target getFirstOutput] getInst]
+    set buffer [odb::dbInst_create $block $buffer_master fold_tap_buffer_$count]
+    set tap_net [odb::dbNet_create $block fold_tap_net_$count]
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $target
+    [$buffer findITerm X] connect $tap_net
+    foreach tap $taps {
+      $tap connect $tap_net
+    }
+    lappend touched $target $tap_net
+    incr count
+  }
+  puts "Fold taps moved to the SRAM pins' nets: $moved, already on them: $at_pin, behind a fold: $internal, tap buffers: $count"
   return [lsort -unique $touched]
 }
 

@@ -77,7 +77,10 @@ $(FLOW_REPORTS)/route_timing.txt: $(FLOW_RESULTS)/5_route.odb flow/route_report.
 # Last repairs on the routed database: hold with the fast corner alone, as
 # sign-off times it, then slew, capacitance and fanout with the slow one.
 # The fold taps then move to the SRAM pins' nets, after every buffer that
-# the repairs put in front of a pin.
+# the repairs put in front of a pin. Where synthesis shares a collar net
+# between banks, the moved taps overload it (run 22: 49 pins over the slew
+# limit, four drivers over the fanout limit), so slew, capacitance and
+# fanout are repaired once more.
 eco: $(FLOW_RESULTS)/6_0_eco.odb
 
 $(FLOW_RESULTS)/6_0_eco.odb: $(FLOW_RESULTS)/5_route.odb $(call stamp,eco)
@@ -85,7 +88,9 @@ $(FLOW_RESULTS)/6_0_eco.odb: $(FLOW_RESULTS)/5_route.odb $(call stamp,eco)
 	  $(ROUTE_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco_hold CORNERS=fast
 	ECO_PHASE=design ECO_INPUT=6_0_eco_hold ECO_OUTPUT=6_0_eco_design \
 	  $(ROUTE_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco_design CORNERS=slow
-	ECO_PHASE=taps ECO_INPUT=6_0_eco_design ECO_OUTPUT=6_0_eco \
+	ECO_PHASE=taps ECO_INPUT=6_0_eco_design ECO_OUTPUT=6_0_eco_taps \
+	  $(ROUTE_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco_taps CORNERS=slow
+	ECO_PHASE=design ECO_INPUT=6_0_eco_taps ECO_OUTPUT=6_0_eco \
 	  $(ROUTE_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco CORNERS=slow
 
 # Metal fill in the database, so that the router's wires and the cells'
@@ -94,7 +99,7 @@ $(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_0_eco.odb $(call stamp,fill)
 	$(ROUTE_ORFS) run RUN_SCRIPT=$(abspath flow/fill.tcl) RUN_LOG_NAME_STEM=6_1_fill
 
 # Final DEF and netlist, seal ring, merged GDS with metal fill
-gds: $(FINAL_GDS) $(FLOW_REPORTS)/final_timing.txt $(FLOW_REPORTS)/hold_share.txt \
+gds: $(FINAL_GDS) $(FLOW_REPORTS)/final_timing.txt $(FLOW_REPORTS)/hold_share.txt $(FLOW_REPORTS)/fold_taps.txt \
 	$(FLOW_REPORTS)/routed_layout.png
 
 $(FINAL_DEF): $(FLOW_RESULTS)/6_1_fill.odb
@@ -128,6 +133,13 @@ $(FLOW_REPORTS)/final_timing.txt: $(FINAL_DEF) flow/route_report.tcl constraints
 
 $(FLOW_REPORTS)/hold_share.txt: $(FLOW_RESULTS)/6_0_eco.odb flow/route_hold_share.tcl
 	HOLD_DB=$< HOLD_OUT=$@ $(RUN_ROUTER) flow/route_hold_share.tcl
+	cat $@
+
+# Taps off their pin's net are listed; the scan test counts what lies
+# between them and the pin as unobservable.
+$(FLOW_REPORTS)/fold_taps.txt: $(FLOW_RESULTS)/6_0_eco.odb flow/fold_taps.tcl flow/fold_taps_report.tcl
+	TAPS_DB=$< $(RUN_ROUTER) flow/fold_taps_report.tcl | grep '^\(fold taps\|off pin\)' > $@
+	grep -q '^fold taps on' $@
 	cat $@
 
 $(FLOW_REPORTS)/routed_layout.png: $(FINAL_DEF) flow/route_images.tcl
