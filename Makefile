@@ -17,12 +17,13 @@ include flow/sram_liberty.mk
 include dft/atpg.mk
 include dft/validate.mk
 include dft/sdf.mk
+include tests/memtest/memtest.mk
 
 .PHONY: help test ci bench mutants mutant-proofs early check-floorplan xcheck signoff patterns clean
 
 help:
 	@echo "make test        checks run in CI: lock, design, bench, coverage, mutants, mutant proofs, flow to placement, equivalence, early sign-off, floorplan check, pattern generator and validation self-tests"
-	@echo "make signoff     every level from a clean checkout to GDS, the own checks, the scan patterns and their validation, and the hand-off views, then the whole sign-off run, current density and the timed pattern simulation"
+	@echo "make signoff     every level from a clean checkout to GDS, the own checks, the scan patterns and their validation, and the hand-off views, then the whole sign-off run, the memory test on the final netlist, static IR at the largest load, current density and the timed pattern simulation"
 	@echo "make views       hand-off views of the finished chip in build/views"
 
 # Functional checks from the sources
@@ -52,17 +53,19 @@ test ci: mutants mutant-proofs ci-flow early check-floorplan atpg-selftest atpg-
 # Every level from a clean checkout to GDS, the project's own checks and the
 # views, then the whole sign-off run, which writes its figures to
 # runs/signoff.csv, with the scan patterns and their checks beside it. DRC
-# takes most of its time and runs beside the rest. The views' read-back,
-# static IR, current density and the timed pattern simulation come last,
-# since they read this run's slacks, workload power, parasitics or the
-# patterns' shift activity.
+# takes most of its time and runs beside the rest. The views' read-back, the
+# SRAM Liberty comparison, the memory test on the final netlist and its
+# power, static IR at the largest load, current density and the timed
+# pattern simulation come last, since they read this run's slacks, Liberty,
+# workload power, parasitics or the patterns' shift activity.
 SIGNOFF_THREADS := 12
 
 signoff: gds clock-check clock-path-check event-hold check-scan-chains scan-sim xcheck view-files
 	$(MAKE) --no-print-directory -k patterns > $(BUILD)/patterns.log 2>&1 & patterns=$$!; \
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --record; status=$$?; \
 	wait $$patterns || { tail -20 $(BUILD)/patterns.log; status=1; }; \
-	$(MAKE) --no-print-directory views-check ir-func ir-shift ir-maps current-density patterns-sdf || status=1; \
+	$(MAKE) --no-print-directory views-check sram-liberty-check memtest-gate memtest-fault memtest-sdf \
+	  mbist-power ir-largest current-density patterns-sdf || status=1; \
 	exit $$status
 
 # Scan patterns of the final netlist and their checks, which need nothing

@@ -165,6 +165,17 @@ def weighted(entries, duty):
     return conditioned + [(entry, rest / len(defaults)) for entry in defaults]
 
 
+def state_weighted(entries, duty, states):
+    """Weights of a pin's power groups over counted pin states, each state with its share of the edges."""
+    weights = collections.defaultdict(float)
+    for state, share in states:
+        values = dict(duty)
+        values.update(state)
+        for entry, weight in weighted(entries, values):
+            weights[id(entry)] += share * weight
+    return [(entry, weights[id(entry)]) for entry in entries]
+
+
 class Library:
     def __init__(self, path):
         library = parse_liberty(path)
@@ -190,8 +201,13 @@ class Library:
             self.cells[cell.args[0]] = (pins, float(cell.attrs.get("cell_leakage_power", "0")))
 
 
-def instance_power(library, cell, pins):
-    """Internal, switching and leakage power in watts of one instance."""
+def instance_power(library, cell, pins, states=None):
+    """Internal, switching and leakage power in watts of one instance.
+
+    states gives, for a clock pin, the counted states of the pins that its
+    power groups depend on, so that exclusive enables are not taken as
+    independent.
+    """
     pin_groups, leakage = library.cells[cell]
     duty = {pin["pin"]: float(pin["duty"]) for pin in pins}
     by_name = {pin["pin"]: pin for pin in pins}
@@ -220,7 +236,9 @@ def instance_power(library, cell, pins):
                 internal += causes[name] / total * energy * library.energy * density
         else:
             energy = 0.0
-            for (_, tables), weight in weighted(groups, duty):
+            pin_states = (states or {}).get(pin["pin"])
+            for (_, tables), weight in (state_weighted(groups, duty, pin_states) if pin_states
+                                        else weighted(groups, duty)):
                 energy += weight * average(tables, float(pin["slew_rise"]), float(pin["slew_fall"]), 0.0)
             internal += energy * library.energy * density
             if pin["clock"] == "1":
@@ -256,7 +274,31 @@ def read_table(path):
         return [dict(zip(header, line.rstrip("\n").split("\t"))) for line in table]
 
 
-def liberty_table(folder, liberty):
+def plain(name):
+    """An instance name without the escapes that the database puts before brackets."""
+    return name.replace("\\", "")
+
+
+def read_accesses(path):
+    """Counted states of each SRAM clock pin: {instance: {pin: [(state, share)]}}, and the edge counts."""
+    edges = collections.defaultdict(lambda: collections.defaultdict(list))
+    for row in read_table(path):
+        try:
+            state = {name: float(value) for name, value in (item.split("=") for item in row["state"].split(","))}
+            count = int(row["edges"])
+        except (KeyError, ValueError) as error:
+            sys.exit(f"FAIL {path}: unreadable row {row} ({error})")
+        edges[row["instance"]][row["pin"]].append((state, count))
+    shares = {}
+    for instance, by_pin in edges.items():
+        shares[instance] = {}
+        for pin, counted in by_pin.items():
+            total = sum(count for _, count in counted)
+            shares[instance][pin] = [(state, count / total) for state, count in counted]
+    return shares, edges
+
+
+def liberty_table(folder, liberty, accesses=None):
     libraries = [Library(path) for path in liberty]
     cell_library = {cell: library for library in libraries for cell in library.cells}
     instances = collections.OrderedDict()
@@ -267,7 +309,12 @@ def liberty_table(folder, liberty):
         sys.exit(f"FAIL no Liberty for {', '.join(unknown)}")
     rows = []
     for (name, cell, part), pins in instances.items():
-        internal, switching, leakage, clock = instance_power(cell_library[cell], cell, pins)
+        states = None
+        if accesses is not None and part == "sram":
+            if plain(name) not in accesses:
+                sys.exit(f"FAIL no counted accesses of {plain(name)}")
+            states = accesses[plain(name)]
+        internal, switching, leakage, clock = instance_power(cell_library[cell], cell, pins, states)
         rows.append({"instance": name, "cell": cell, "part": part, "internal_w": internal,
                      "switching_w": switching, "leakage_w": leakage, "clock_pin_w": clock})
     with open(f"{folder}/liberty.tsv", "w") as out:
@@ -296,22 +343,57 @@ def breakdown(rows):
     return sums, cells
 
 
+def clock_energy(library, cell, pins, pin, state):
+    """Energy in joules of one cycle of a clock pin with its instance's pins held in one state."""
+    duty = {row["pin"]: float(row["duty"]) for row in pins}
+    row = next(row for row in pins if row["pin"] == pin)
+    groups = library.cells[cell][0].get(pin, [])
+    energy = 0.0
+    for (_, tables), weight in state_weighted(groups, duty, [(state, 1.0)]):
+        energy += weight * 2.0 * average(tables, float(row["slew_rise"]), float(row["slew_fall"]), 0.0)
+    return energy * library.energy
+
+
+def enable_summary(folder):
+    """Duty and transition density of the SRAMs' enable pins, as the calculation took them."""
+    rows = [row for row in read_table(f"{folder}/pins.tsv")
+            if row["part"] == "sram" and row["pin"] in ("A_MEN", "B_MEN")]
+    if not rows:
+        return None
+    return (len(rows), max(float(row["duty"]) for row in rows), max(float(row["density"]) for row in rows))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="output folder of power.tcl for one mode")
-    parser.add_argument("mode", choices=["func", "shift"])
+    parser.add_argument("mode", choices=["func", "shift", "mbist"])
     parser.add_argument("liberty", nargs="+", help="Liberty of the core cells and SRAMs")
+    parser.add_argument("--accesses", help="counted SRAM clock pin states of the memory test run (mbist)")
     args = parser.parse_args()
     notes = dict(line.rstrip("\n").split("\t", 1) for line in open(f"{args.folder}/notes.txt"))
+    if args.mode == "mbist" and not args.accesses:
+        sys.exit("FAIL the memory test load needs --accesses")
 
     timer = [row for row in read_table(f"{args.folder}/timer.tsv") if row["part"] != "pad"]
     timer_total = sum(float(row[key]) for row in timer for key in ("internal_w", "switching_w", "leakage_w"))
     workload = notes["workload"] == "1"
-    liberty = [] if workload else liberty_table(args.folder, args.liberty)
+    accesses, edges = read_accesses(args.accesses) if args.mode == "mbist" else (None, None)
+    liberty = [] if workload else liberty_table(args.folder, args.liberty, accesses)
 
     # Shift power is the Liberty calculation. Functional power is the timer's,
-    # on the sign-off workload once there is one.
-    load = liberty if args.mode == "shift" else timer
+    # on the sign-off workload once there is one. The memory test's is the
+    # timer's on its simulated activity, with each SRAM from its Liberty and
+    # counted accesses, since the timer takes a macro's enables as independent.
+    if args.mode == "shift":
+        load = liberty
+    elif args.mode == "mbist":
+        srams = {row["instance"]: row for row in liberty}
+        missing = sorted({row["instance"] for row in timer if row["part"] == "sram"} ^ set(srams))
+        if missing:
+            sys.exit(f"FAIL SRAMs without a Liberty row or without an instance: {', '.join(missing)}")
+        load = [srams.get(row["instance"], row) for row in timer]
+    else:
+        load = timer
     watts = collections.OrderedDict(
         (row["instance"], sum(float(row[key]) for key in ("internal_w", "switching_w", "leakage_w"))) for row in load)
     switching = {row["instance"]: float(row["switching_w"]) for row in load}
@@ -333,7 +415,7 @@ def main():
         out.write(f"{args.mode} power of the core at the slow corner\n")
         out.write(f"activity: {notes['activity']}\n")
         out.write(f"parasitics: {notes['parasitics']}, clock tree: {notes['clock_tree']}\n")
-        if liberty:
+        if liberty and args.mode != "mbist":
             sums, cells = breakdown(liberty)
             out.write(f"\n{'from the Liberty tables':40s} {'cells':>7s} {'mW':>9s}\n")
             for part, kind, text in ROWS:
@@ -341,6 +423,36 @@ def main():
                 out.write(f"{text:40s} {count!s:>7s} {1e3 * sums[part, kind]:9.3f}\n")
             total = sum(sums.values())
             out.write(f"{'total':40s} {'':>7s} {1e3 * total:9.3f}\n")
+        if args.mode == "mbist":
+            parts = collections.defaultdict(float)
+            cells = collections.Counter()
+            for row in load:
+                cells[row["part"]] += 1
+                parts[row["part"]] += sum(float(row[key]) for key in ("internal_w", "switching_w", "leakage_w"))
+            out.write(f"\n{'by part, SRAMs from Liberty and accesses':40s} {'cells':>7s} {'mW':>9s}\n")
+            for part in sorted(parts, key=lambda name: -parts[name]):
+                out.write(f"{part:40s} {cells[part]:7d} {1e3 * parts[part]:9.3f}\n")
+            libraries = [Library(path) for path in args.liberty]
+            cell_library = {cell: library for library in libraries for cell in library.cells}
+            pins = collections.defaultdict(list)
+            for row in read_table(f"{args.folder}/pins.tsv"):
+                pins[row["instance"]].append(row)
+            timer_sram = {row["instance"]: sum(float(row[key]) for key in ("internal_w", "switching_w", "leakage_w"))
+                          for row in timer if row["part"] == "sram"}
+            out.write(f"\n{'SRAM clock pin':58s} {'state':24s} {'edges':>7s} {'pJ':>8s}\n")
+            for name in sorted(srams):
+                for pin, counted in sorted(edges[plain(name)].items()):
+                    for state, count in counted:
+                        energy = clock_energy(cell_library[srams[name]["cell"]], srams[name]["cell"], pins[name], pin, state)
+                        text = ",".join(f"{key[2:]}={int(value)}" for key, value in state.items())
+                        out.write(f"{plain(name) + '/' + pin:58s} {text:24s} {count:7d} {1e12 * energy:8.3f}\n")
+            out.write(f"\n{'SRAM':58s} {'mW':>8s} {'timer mW':>9s}\n")
+            for name in sorted(srams):
+                out.write(f"{plain(name):58s} {1e3 * watts[name]:8.3f} {1e3 * timer_sram[name]:9.3f}\n")
+        enables = enable_summary(args.folder) if liberty else None
+        if enables:
+            out.write(f"\nSRAM enable pins: {enables[0]}, highest duty {enables[1]:.4f}, "
+                      f"highest transition density {enables[2]:.4g} per s\n")
         source = "sign-off workload" if workload else "timer"
         out.write(f"\n{source} total: {1e3 * timer_total:.3f} mW\n")
         out.write(f"load_mw {1e3 * load_total:.3f}\n")

@@ -113,6 +113,52 @@ if { $mode eq "shift" } {
     set_power_activity -pins $output -activity 2.0 -duty 0.5 -clock [get_name $clock]
   }
   set source "shift, $toggle transitions per flop and 40 ns period, every clock gate open"
+} elseif { $mode eq "mbist" } {
+  # The memory test run's own activity, from the start to done
+  read_saif -scope $::env(POWER_SAIF_SCOPE) $::env(POWER_SAIF)
+
+  # The simulation writes no activity for the SRAM instances themselves.
+  # Their inputs take it from the cells that drive them, and each output
+  # takes that of a load on its net.
+  set clock_period [get_property [get_clocks core_clk] period]
+  foreach inst [get_cells -filter "is_memory" *] {
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if { $net eq "" } {
+        continue
+      }
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        lassign [get_property $load activity] density duty origin
+        if { $origin eq "saif" } {
+          set_power_activity -pins $pin -activity [expr {$density * $clock_period * 1e-9}] -duty $duty -clock core_clk
+          break
+        }
+      }
+    }
+  }
+
+  # Every pin of the core's cells must carry the simulation's activity or a
+  # clock's, so that a name the reader missed cannot pass as idle.
+  set unannotated {}
+  foreach inst [get_cells *] {
+    if { [dict get $part [get_full_name $inst]] in {pad sram} } {
+      continue
+    }
+    foreach pin [get_pins -of_objects $inst] {
+      if { [get_nets -quiet -of_objects $pin] eq "" } {
+        continue
+      }
+      lassign [get_property $pin activity] density duty origin
+      if { $origin ni {saif clock} } {
+        lappend unannotated "[get_full_name $pin] ($origin)"
+      }
+    }
+  }
+  if { [llength $unannotated] } {
+    puts "FAIL [llength $unannotated] connected pins without simulated activity, first [lrange $unannotated 0 4]"
+    exit 1
+  }
+  set source "memory test simulation of the final netlist, [file normalize $::env(POWER_SAIF)]"
 } elseif { [info exists ::env(POWER_WORKLOAD)] && [file exists $::env(POWER_WORKLOAD)] } {
   set workload $::env(POWER_WORKLOAD)
   set source "the sign-off workload run, [file normalize $workload]"
@@ -142,7 +188,7 @@ if { $workload eq "" } {
   foreach inst [get_cells *] {
     set name [get_full_name $inst]
     set group [dict get $part $name]
-    if { $group eq "pad" } {
+    if { $group eq "pad" || ($mode eq "mbist" && $group ne "sram") } {
       continue
     }
     set cell [dict get $cell_of $name]
