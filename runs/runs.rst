@@ -207,6 +207,18 @@ utilisation of the core by cells and SRAMs.
      - 13 tracks after GRT's main pass, 0 after detailed routing
      - 0 markers, 863 rules and density
      - 44,316 cells, 51.2%, hold buffers 4.03%
+   * - 22, layout of the memory test RTL, fold taps at the SRAM pins
+       (``r22_memory_test_layout.rst``)
+     - memory test RTL of ``6332abd`` with the ECO of ``171aea8`` and
+       ``05185e6``
+     - final DEF; ``--only slack,electrical,clocks`` and
+       ``equiv,structure``
+     - +0.684
+     - 0
+     - +0.087
+     - 2 tracks after GRT, 0 after detailed routing
+     - not run; 0 routing violations
+     - 46,399 cells, 52.5%, hold buffers 5.21%
 
 ``signoff.csv`` holds the main figures of run 9 as ``signoff run --record``
 wrote them; run 14 wrote the same figures again, and the first clean run of
