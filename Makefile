@@ -71,7 +71,7 @@ signoff: gds clock-check clock-path-check event-hold check-scan-chains scan-sim 
 # Scan patterns of the final netlist and their checks, which need nothing
 # from the sign-off run and so run beside it. They keep going past a failed
 # check, so that the test power report reaches the shift IR load.
-patterns: atpg patterns-check patterns-inject test-power
+patterns: atpg patterns-check patterns-inject patterns-clock-starts test-power
 
 clean:
 	rm -rf $(BUILD)/*

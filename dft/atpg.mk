@@ -1,14 +1,15 @@
 # Stuck-at ATPG of the final netlist
 #
-# make atpg            patterns, fault list and report in build/atpg; fails when the
-#                      coverage outside the SRAM-only faults is under 99%,
-#                      and with ATPG_REQUIRE_TARGET=1 also when the official figure is
+# make atpg            patterns, fault list and report in build/atpg; fails on an
+#                      undetected fault and, with ATPG_REQUIRE_TARGET=1 (the default),
+#                      when the official test coverage is under ATPG_TARGET
 # make atpg-attempts   coverage attempts 1 and 2 for the report, then make atpg (attempt 3)
 # make atpg-settings   the pattern set settings varied one at a time, for the report
 # make atpg-selftest   the small circuit of tests/cases/atpg against its hand count
 # make atpg-fail-undetected, atpg-fail-target
-#                      each must fail: a run whose SAT gives up leaves UD faults, and the
-#                      official 99% is required
+#                      each must fail: a run whose SAT gives up leaves UD faults, and a
+#                      required target of 100%, which the scan-unobservable faults in the
+#                      denominator put out of reach
 #
 # ATPG_NETLIST and ATPG_CHAINS point the run at another netlist, for example
 # release 1.1's: make atpg ATPG_NETLIST=/var/cache/owyhee/rel11b_build/scan/netlist/owyhee_rtr.v ATPG_CHAINS=doc/scan_chains.txt
@@ -41,8 +42,13 @@ ATPG_RANDOM_TOGGLE ?= 0.125
 ATPG_REVERSE ?= 1
 ATPG_CHAIN_WINDOW ?= 96
 ATPG_SHIFT_PATTERNS ?= 16
-ATPG_REQUIRE_TARGET ?= 0
+ATPG_REQUIRE_TARGET ?= 1
 ATPG_RESET ?= rst_n
+
+# Macro input pins that the memory test drives through its collars, for the
+# count of scan-unobservable faults that it exercises
+ATPG_MEMORY_TEST_PINS ?= RM_IHPSG13_1P_1024x64_c2_bm_bist:A_MEN,A_WEN,A_REN,A_ADDR,A_DIN \
+	RM_IHPSG13_2P_1024x32_c2_bm_bist:A_MEN,A_REN,A_ADDR,B_MEN,B_WEN,B_ADDR,B_DIN
 
 # Coverage attempts: 1 binary SAT, 2 three-valued SAT at the SRAM outputs, 3 that and reset patterns
 ATPG_ATTEMPT ?= 3
@@ -64,7 +70,7 @@ ATPG_OPTIONS = $(addprefix --liberty ,$(ATPG_LIBERTY)) $(addprefix --constant ,$
 	--target $(ATPG_TARGET) --conflicts $(ATPG_CONFLICTS) --compaction $(ATPG_COMPACTION) \
 	--random-batches $(ATPG_RANDOM_BATCHES) --random-stop $(ATPG_RANDOM_STOP) --random-toggle $(ATPG_RANDOM_TOGGLE) \
 	--attempt $(ATPG_ATTEMPT) --attempts $(ATPG_DIR)/attempts.txt --settings $(ATPG_DIR)/settings.txt \
-	--reset $(ATPG_RESET) --chain-window $(ATPG_CHAIN_WINDOW) --shift-patterns $(ATPG_SHIFT_PATTERNS) --chain-cache $(ATPG_DIR)/chain_test.cache \
+	$(addprefix --memory-test-pins ,$(ATPG_MEMORY_TEST_PINS)) --reset $(ATPG_RESET) --chain-window $(ATPG_CHAIN_WINDOW) --shift-patterns $(ATPG_SHIFT_PATTERNS) --chain-cache $(ATPG_DIR)/chain_test.cache \
 	$(if $(filter 0,$(ATPG_REVERSE)),--no-reverse-compaction) $(if $(filter 0,$(ATPG_THREE_VALUED)),--binary-sat) \
 	$(if $(filter 0,$(ATPG_RESET_PATTERNS)),--no-reset-patterns) $(if $(filter 1,$(ATPG_REQUIRE_TARGET)),--require-target)
 
@@ -99,7 +105,7 @@ atpg-settings: $(ATPG_BIN) $(ATPG_NETLIST)
 	-$(ATPG_SETTING_RUN) --output $(ATPG_DIR)-settings/stop --random-stop 4 --settings-label "random stop 4"
 	-$(ATPG_SETTING_RUN) --output $(ATPG_DIR)-settings/toggle --random-toggle 1 --settings-label "random toggle 1"
 
-# A SAT conflict limit of 1 leaves faults undetected, and the official 99% is missed at the SRAMs
+# A SAT conflict limit of 1 leaves faults undetected
 atpg-fail-undetected: $(ATPG_BIN) $(ATPG_NETLIST)
 	mkdir -p $(ATPG_DIR)-fail/undetected
 	! $(ATPG_BIN) --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) $(ATPG_OPTIONS) --attempts /dev/null \
@@ -108,9 +114,10 @@ atpg-fail-undetected: $(ATPG_BIN) $(ATPG_NETLIST)
 
 atpg-fail-target: $(ATPG_BIN) $(ATPG_NETLIST)
 	mkdir -p $(ATPG_DIR)-fail/target
-	! $(MAKE) --no-print-directory atpg ATPG_REQUIRE_TARGET=1 ATPG_OUT=$(ATPG_DIR)-fail/target \
-	  2> $(ATPG_DIR)-fail/target/atpg.log
-	grep 'MISSED (limit: the SRAM black boxes.*official target required.*FAIL' $(ATPG_DIR)-fail/target/atpg.log
+	! $(ATPG_BIN) --netlist $(ATPG_NETLIST) --chains $(ATPG_CHAINS) $(ATPG_OPTIONS) --attempts /dev/null \
+	  --output $(ATPG_DIR)-fail/target --target 100 --require-target 2> $(ATPG_DIR)-fail/target/atpg.log
+	grep 'against 100%: MISSED (limit: the scan-unobservable faults.*official target required.*FAIL' \
+	  $(ATPG_DIR)-fail/target/atpg.log
 
 atpg-planted: $(ATPG_BIN) $(ATPG_NETLIST)
 	mkdir -p $(ATPG_DIR)/planted
@@ -134,13 +141,13 @@ atpg-selftest: $(ATPG_BIN)
 	$(ATPG_BIN) --netlist tests/cases/atpg/atpg_case.v --chains tests/cases/atpg/chains.txt \
 	  --output $(ATPG_SELFTEST_DIR) --stil-name atpg_case.stil $(addprefix --liberty ,$(ATPG_LIBERTY)) \
 	  $(addprefix --constant ,test_mode=1 rst_n=1 func_clk=0) --reset rst_n --scan-enable scan_en \
-	  --threads 1 --seed 1 --target 0 --outside-target 0 --expected $(ATPG_SELFTEST_EXPECTED)
+	  --threads 1 --seed 1 --target 0 --expected $(ATPG_SELFTEST_EXPECTED)
 
 # Each of these must fail: a hand count with one DT too many, a chain
 # description with its first two registers swapped, and a netlist line that
 # the reader does not take
 ATPG_SELFTEST_RUN = $(ATPG_BIN) --output $(ATPG_SELFTEST_FAIL)/out $(addprefix --liberty ,$(ATPG_LIBERTY)) \
-	$(addprefix --constant ,test_mode=1 rst_n=1 func_clk=0) --reset rst_n --scan-enable scan_en --threads 1 --target 0 --outside-target 0
+	$(addprefix --constant ,test_mode=1 rst_n=1 func_clk=0) --reset rst_n --scan-enable scan_en --threads 1 --target 0
 
 atpg-selftest-fail: $(ATPG_BIN)
 	mkdir -p $(ATPG_SELFTEST_FAIL)/out

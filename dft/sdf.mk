@@ -10,6 +10,9 @@ SDF_SIGNOFF ?= $(abspath build/signoff/$(DESIGN_TOP))
 # Patterns simulated: chain_test, groupN (the first capture pattern of group N),
 # reset (the first reset pattern) or pattern numbers as in the fault list
 SDF_SELECT ?= chain_test group0 group1 group2 group3 reset
+# and SDF_DRAW more capture patterns of each group, drawn with SDF_SEED
+SDF_DRAW ?= 8
+SDF_SEED ?= 1
 SDF_THREADS ?= 3
 SDF_CORNERS := slow fast
 
@@ -71,7 +74,8 @@ define SDF_SIMULATE
 mkdir -p $(3)
 python3 dft/sdf/sdf_prepare.py $(SDF_DIR)/$(1)/$(DESIGN_TOP).sdf $(3)/simulation.sdf \
   $(3)/sdf_counts.json $(3)/probes.json --mtm $(SDF_MTM_$(1))
-python3 dft/sdf/stil_bench.py $(2) $(3) --top $(DESIGN_TOP) --select $(SDF_SELECT) --probes $(3)/probes.json
+python3 dft/sdf/stil_bench.py $(2) $(3) --top $(DESIGN_TOP) --select $(SDF_SELECT) --draw $(SDF_DRAW) --seed $(SDF_SEED) \
+  --probes $(3)/probes.json
 printf '`define SDF_FILE "%s"\n`define SDF_LOG "%s"\n' $(3)/simulation.sdf $(3)/annotation.log > $(3)/defines.vh
 printf '%s\n' $(3)/defines.vh $(3)/bench.v $(SDF_NETLIST) $(SDF_MODELS) > $(3)/files.f
 rm -f $(3)/sim.log $(3)/timing_checks.txt $(3)/annotation.log
@@ -93,6 +97,7 @@ patterns-sdf:
 	  > $(SDF_DIR)/report.txt; status=$$?; cat $(SDF_DIR)/report.txt; exit $$status
 
 # One expected bit of the chain test's unload flipped must fail the slow corner
+patterns-sdf-flipped: SDF_DRAW := 0
 patterns-sdf-flipped:
 	test -s $(SDF_STIL) || { echo "no STIL file $(SDF_STIL)"; exit 1; }
 	$(call SDF_WRITE,slow)
@@ -109,6 +114,7 @@ patterns-sdf-flipped:
 
 # Typical delays, which the SDF leaves empty, must fail as unannotated
 patterns-sdf-unannotated: SDF_RUN_MTM := typ
+patterns-sdf-unannotated: SDF_DRAW := 0
 patterns-sdf-unannotated:
 	test -s $(SDF_STIL) || { echo "no STIL file $(SDF_STIL)"; exit 1; }
 	$(call SDF_WRITE,slow)
@@ -122,6 +128,7 @@ patterns-sdf-unannotated:
 # Register clear arcs written as zero, as the timer does by default, must fail
 SDF_MTM_noclear := max
 patterns-sdf-noclear: SDF_SELECT := reset
+patterns-sdf-noclear: SDF_DRAW := 0
 patterns-sdf-noclear:
 	test -s $(SDF_STIL) || { echo "no STIL file $(SDF_STIL)"; exit 1; }
 	$(call SDF_WRITE,slow)
@@ -140,7 +147,7 @@ patterns-sdf-noclear:
 patterns-sdf-dev:
 	mkdir -p $(SDF_DIR)/dev
 	python3 dft/sdf/dev_stil.py $(SDF_NETLIST) $(SCAN_CHAINS) $(SDF_DIR)/dev/$(DESIGN_TOP).stil
-	$(MAKE) patterns-sdf SDF_STIL=$(SDF_DIR)/dev/$(DESIGN_TOP).stil SDF_SELECT=chain_test
+	$(MAKE) patterns-sdf SDF_STIL=$(SDF_DIR)/dev/$(DESIGN_TOP).stil SDF_SELECT=chain_test SDF_DRAW=0
 
 define newline
 

@@ -2,8 +2,13 @@
 #
 # make patterns-check     every pattern of the STIL on the good machine
 # make patterns-inject    faults from the fault list, injected one per lane: a stratified
-#                         draw, every fault on the clock gates, test muxes and scan pads,
-#                         and untestable faults over every pattern
+#                         draw, every fault on the clock gates, test muxes, folds, collar
+#                         selects and scan pads, and untestable faults over every pattern
+# make patterns-clock-starts
+#                         every implied fault on a shift clock in the chain test from
+#                         every register at 0 and at 1
+# make patterns-clock-starts-fail
+#                         tied faults relabelled as implied clock faults must fail it
 # make test-power         register and cell activity of the patterns
 # make patterns-selftest  the ATPG's self-test circuit: pass, flipped bit, planted error
 # make patterns-inject-planted
@@ -44,7 +49,7 @@ PATTERNS_RUN = $(PATTERNS_BIN) $(1) --netlist $(PATTERNS_NETLIST) --chains $(PAT
 	--stil $(PATTERNS_STIL) $(PATTERNS_LIBRARIES) --threads $(PATTERNS_THREADS) --out $(PATTERNS_DIR)
 
 .PHONY: patterns-check patterns-inject patterns-inject-planted patterns-inject-moved test-power patterns-selftest \
-	patterns-check-misannotated patterns-dev-stil
+	patterns-check-misannotated patterns-dev-stil patterns-clock-starts patterns-clock-starts-fail
 
 $(PATTERNS_BIN): $(PATTERNS_SOURCES) $(PATTERNS_HEADERS) dft/validate.mk
 	mkdir -p $(dir $@)
@@ -66,6 +71,25 @@ patterns-inject: $(PATTERNS_BIN)
 	  --per-group $(PATTERNS_PER_GROUP) 2>&1 | tee $(PATTERNS_DIR)/inject.log; \
 	  status=$${PIPESTATUS[0]}; tail -n 2 $(PATTERNS_DIR)/inject.txt; \
 	  [ $$status -eq 0 ] && grep -q '^PATTERNS INJECT PASS' $(PATTERNS_DIR)/inject.txt
+
+patterns-clock-starts: $(PATTERNS_BIN)
+	mkdir -p $(PATTERNS_DIR)
+	rm -f $(PATTERNS_DIR)/clock_starts.txt
+	$(call PATTERNS_RUN,starts) --faults $(PATTERNS_FAULTS) 2>&1 | tee $(PATTERNS_DIR)/clock_starts.log; \
+	  status=$${PIPESTATUS[0]}; tail -n 4 $(PATTERNS_DIR)/clock_starts.txt; \
+	  [ $$status -eq 0 ] && grep -q '^PATTERNS STARTS PASS' $(PATTERNS_DIR)/clock_starts.txt
+
+# Twenty tied faults, which change nothing, relabelled as implied clock faults beside twenty real ones
+patterns-clock-starts-fail: $(PATTERNS_BIN)
+	mkdir -p $(PATTERNS_DIR)/starts-fail
+	awk '/^#/ { print; next } $$4 == "TI" && tied < 20 { $$4 = "DI"; $$7 = "chain_test:clock"; tied++; print; next } \
+	  $$4 == "DI" && $$7 == "chain_test:clock" && real < 20 { real++; print }' $(PATTERNS_FAULTS) \
+	  > $(PATTERNS_DIR)/starts-fail/faults.txt
+	! $(PATTERNS_BIN) starts --netlist $(PATTERNS_NETLIST) --chains $(PATTERNS_CHAINS) --stil $(PATTERNS_STIL) \
+	  $(PATTERNS_LIBRARIES) --threads $(PATTERNS_THREADS) --faults $(PATTERNS_DIR)/starts-fail/faults.txt \
+	  --out $(PATTERNS_DIR)/starts-fail > $(PATTERNS_DIR)/starts-fail/starts.log 2>&1
+	tail -n 4 $(PATTERNS_DIR)/starts-fail/clock_starts.txt
+	test $$(grep -c ' DEVIATION$$' $(PATTERNS_DIR)/starts-fail/clock_starts.txt) -eq 20
 
 # Every detected fault on the planted cell's outputs is drawn, so that the
 # claims the planted error adds are among them

@@ -45,6 +45,9 @@ struct FaultRun {
     // holds (per net, 2 where the pattern leaves one free)
     const std::vector<std::vector<int>> *expected_start = nullptr;
     const std::vector<int> *held = nullptr;
+    // A load and its unload in one run, with a capture of this group between them: its registers are
+    // unknown after the load's last edge, and every other register holds its loaded value
+    int captured_group = -1;
     std::vector<std::vector<int>> final_raw;
     bool complete = false;              // final_raw holds every register the fault reaches
     std::vector<int> value;             // per net, see symbolic()
@@ -147,6 +150,8 @@ struct FaultRun {
 
     // Raw scan bit of a register that the fault leaves alone, before group g's edge in shift vector t
     int good_raw(const Flop &flop, int g, long t) const {
+        if (flop.group == captured_group && t > load_edges)
+            return 2;
         return raw_after(flop.chain, flop.position, flop.group < g ? t : t - 1);
     }
 
@@ -225,9 +230,14 @@ struct FaultRun {
                         int r = tracked[flop.chain] ? raw[flop.chain][flop.position] : good_raw(flop, g, t);
                         v = invert_if(r, flop.parity_in);
                     } else if (net.port) {
+                        // A scan-in pin changes 4 ns after its own group's edge, so at this edge the
+                        // pins of earlier groups already hold the bit for their next edge, which after
+                        // the last edge of a load is not driven
                         auto in = scan_in_chain.find(net.name);
-                        if (in != scan_in_chain.end())
-                            v = circuit.chains[in->second].group == g ? scan_bit(in->second, t) : 2;
+                        if (in != scan_in_chain.end()) {
+                            bool earlier = circuit.chains[in->second].group < g;
+                            v = earlier && t == load_edges ? 2 : scan_bit(in->second, earlier ? t + 1 : t);
+                        }
                         else if ((v = circuit.shift_constant[n]) == 2 && !clocks.count(net.name))
                             v = held ? (*held)[n] : free_input;
                     }
@@ -426,8 +436,8 @@ void confirm_implied(Circuit &circuit, int threads, int window, const std::strin
     stats.seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - started).count();
 }
 
-void confirm_after_reset(Circuit &circuit, const std::vector<Pattern> &patterns, int threads, int later,
-                         ResetShiftStats &stats) {
+void confirm_after_reset(Circuit &circuit, std::vector<Pattern> &patterns, int threads, int later, int conflicts,
+                         double toggle, uint64_t seed, ResetShiftStats &stats) {
     auto started = std::chrono::steady_clock::now();
     size_t reset = 0;
     while (reset < patterns.size() && !patterns[reset].reset)
@@ -574,19 +584,11 @@ void confirm_after_reset(Circuit &circuit, const std::vector<Pattern> &patterns,
         }
     }
 
-    // Capture patterns from the one after the reset pattern, each loaded from unknown contents: the
-    // output strobes of its capture, then its unload. The faulty capture differs from the good one only
-    // in the loaded contents, because the fault sits at its capture value.
-    for (size_t p = reset + 1; p < patterns.size() && (int)(p - reset) <= later; p++) {
+    // A capture pattern loaded from unknown contents: the output strobes of its capture, then its unload.
+    // The faulty capture differs from the good one only in the loaded contents, because the fault sits at
+    // its capture value.
+    auto try_pattern = [&](size_t p, const std::vector<size_t> &open) {
         const Pattern &pattern = patterns[p];
-        if (pattern.reset)
-            continue;
-        std::vector<size_t> open;
-        for (size_t i = 0; i < candidates.size(); i++)
-            if (found[i] < 0)
-                open.push_back(i);
-        if (open.empty())
-            break;
         auto stream = stream_of(p), after = stream_of(p + 1);
         auto held = held_before(p), capture_held = held;
         for (int c = 0; c < circuit.free_inputs; c++)
@@ -678,16 +680,131 @@ void confirm_after_reset(Circuit &circuit, const std::vector<Pattern> &patterns,
             });
         for (auto &thread : pool)
             thread.join();
+    };
+    auto still_open = [&]() {
+        std::vector<size_t> open;
+        for (size_t i = 0; i < candidates.size(); i++)
+            if (found[i] < 0)
+                open.push_back(i);
+        return open;
+    };
+    size_t generated = patterns.size();
+    for (size_t p = reset + 1; p < generated && (int)(p - reset) <= later; p++) {
+        if (patterns[p].reset)
+            continue;
+        auto open = still_open();
+        if (open.empty())
+            break;
+        try_pattern(p, open);
+    }
+
+    // The rest: a SAT proof that the fault changes no shift edge, else loads of its own. The first takes
+    // the care bits of a load whose last edge the fault changes; the others are random. Their free
+    // bits are random with few toggles along each chain, because a fault that turns part of a chain
+    // into a ring repeats the ring's unknown contents at the scan-out, which only a load that is not
+    // periodic in the ring's length exposes with certainty.
+    std::vector<char> proven(candidates.size(), 0);
+    auto fill_random = [&](Pattern &pattern, uint64_t key) {
+        uint64_t state = seed * 0x9e3779b97f4a7c15ull + key;
+        auto next = [&]() {
+            state += 0x9e3779b97f4a7c15ull;
+            uint64_t x = state;
+            x = (x ^ (x >> 30)) * 0xbf58476d1ce4e5b9ull;
+            x = (x ^ (x >> 27)) * 0x94d049bb133111ebull;
+            return x ^ (x >> 31);
+        };
+        uint64_t threshold = (uint64_t)(toggle * 4294967296.0);
+        for (int c = 0; c < circuit.free_inputs; c++)
+            if (pattern.values[c] == 2)
+                pattern.values[c] = 0;
+        for (auto &chain : circuit.chains) {
+            int last = next() & 1;
+            for (size_t k = chain.flops.size(); k-- > 0;) {
+                int flop = chain.flops[k];
+                uint8_t &v = pattern.values[circuit.free_inputs + flop];
+                bool parity = circuit.flops[flop].parity_in;
+                if (v != 2) {
+                    last = v ^ parity;
+                    continue;
+                }
+                if ((next() >> 32) < threshold)
+                    last ^= 1;
+                v = (uint8_t)(last ^ parity);
+            }
+        }
+    };
+    // The load and the unload of a pattern in one run, from one unknown start value per register, which
+    // the run keeps as one fixed value however it is shifted. The capture pulses a group that holds no
+    // register the fault reaches, and the fault sits at its capture value, so those registers keep the
+    // faulty load, while the captured group is taken as unknown from there on. The free inputs hold
+    // the previous pattern's values throughout.
+    auto held_through_capture = [&](size_t p, int f) {
+        std::vector<std::vector<int>> stream(circuit.chains.size(), std::vector<int>(2 * longest + 2, 2));
+        auto load = stream_of(p), next = stream_of(p + 1);
+        for (size_t c = 0; c < circuit.chains.size(); c++)
+            for (int t = 1; t <= longest; t++) {
+                stream[c][t] = load[c][t];
+                stream[c][longest + t] = next[c][t];
+            }
+        auto held = held_before(p);
+        FaultRun run(circuit, longest, 2L * longest + 1);
+        run.stream = &stream;
+        run.held = &held;
+        run.captured_group = patterns[p].group;
+        return run.detects(f / 2, f % 2, 1);
+    };
+    const int own_attempts = 4;
+    for (size_t i : still_open()) {
+        int f = candidates[i];
+        if (shift_frame_proof(circuit, f / 2, f % 2, conflicts) == ShiftOutcome::NoEffect) {
+            proven[i] = 1;
+            continue;
+        }
+        for (int attempt = 0; attempt < own_attempts && found[i] < 0; attempt++) {
+            Pattern own;
+            if (attempt > 0 || !shift_frame_pattern(circuit, f / 2, f % 2, patterns.back(), conflicts, own)) {
+                own = Pattern();
+                own.values.assign(circuit.controls.size(), 2);
+                own.group = shift_frame_other_group(circuit, f / 2);
+            }
+            fill_random(own, (uint64_t)f * 16 + attempt);
+            for (int c = 0; c < circuit.free_inputs; c++)
+                own.values[c] = patterns.back().values[c];
+            patterns.push_back(own);
+            int own_index = (int)patterns.size() - 1;
+            try_pattern(own_index, {i});
+            if (found[i] < 0 && own.group == shift_frame_other_group(circuit, f / 2) &&
+                held_through_capture(own_index, f))
+                found[i] = own_index;
+            if (found[i] == own_index) {
+                stats.own_patterns++;
+                break;
+            }
+            patterns.pop_back();
+        }
     }
 
     for (size_t i = 0; i < candidates.size(); i++) {
-        if (found[i] < 0)
-            continue;
         Fault &fault = circuit.faults[candidates[i]];
+        if (proven[i]) {
+            fault.cls = AU;
+            fault.reason = "shift_frame_unsat";
+            fault.pattern = -1;
+            circuit.returned[candidates[i]] = 0;
+            stats.proven++;
+            continue;
+        }
+        if (found[i] < 0) {
+            stats.open++;
+            continue;
+        }
         fault.cls = DT;
-        fault.reason = "-";
+        fault.reason = found[i] >= (int)generated ? "own_load" : "-";
         fault.pattern = found[i] + 1;
-        (found[i] == (int)reset ? stats.unload : stats.later)++;
+        if (found[i] == (int)reset)
+            stats.unload++;
+        else if (found[i] < (int)generated)
+            stats.later++;
     }
     stats.seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - started).count();
 }

@@ -7,7 +7,7 @@
 #include <set>
 
 const char *class_name(FaultClass c) {
-    static const char *names[] = {"--", "DT", "DI", "TI", "BL", "UU", "RE", "AU", "UD"};
+    static const char *names[] = {"--", "DT", "DI", "TI", "BL", "UU", "RE", "AU", "SU", "UD"};
     return names[c];
 }
 
@@ -1055,10 +1055,12 @@ void classify_structural(Circuit &circuit) {
                 fault.cls = BL;
                 fault.reason = "test_constants";
             } else if (behind_box) {
-                fault.cls = AU;
-                fault.reason = cell.kind == CellKind::BlackBox && !site.output ? "sram_blackbox" : "sram_blackbox_path";
-                if (!site.output && cell.kind == CellKind::Flop)
+                fault.cls = SU;
+                fault.reason = "sram_only";
+                if (!site.output && cell.kind == CellKind::Flop) {
+                    fault.cls = AU;
                     fault.reason = "falling_edge_capture";
+                }
             } else {
                 fault.cls = BL;
                 fault.reason = "test_constants";
@@ -1073,8 +1075,65 @@ void classify_structural(Circuit &circuit) {
         for (size_t p = 0; p < cell.pins.size(); p++)
             for (int v = 0; v < 2; v++) {
                 auto &fault = circuit.faults[(first + p) * 2 + v];
-                if (fault.cls == AU && fault.reason == "sram_blackbox_path")
+                if (fault.cls == SU) {
+                    fault.cls = AU;
                     fault.reason = "falling_edge_capture";
+                }
+            }
+    }
+
+    // Scan-unobservable faults by the macro pin they lead to. From each macro
+    // input pin the walk goes back through nets whose every load is a macro pin
+    // and stops at the net that scan observes (the fold's tap), a tie or a clock.
+    auto base_name = [](const std::string &pin) { return pin.substr(0, pin.find('[')); };
+    auto memory_test_pin = [&](const CellDef &cell, const std::string &pin) {
+        for (auto &[name, pins] : circuit.memory_test_pins)
+            if (name == cell.name && std::find(pins.begin(), pins.end(), base_name(pin)) != pins.end())
+                return true;
+        return false;
+    };
+    auto unobservable = [&](int site) {
+        return circuit.faults[site * 2].cls == SU || circuit.faults[site * 2 + 1].cls == SU;
+    };
+    circuit.memory_test.assign(circuit.faults.size(), 0);
+    for (size_t s = 0; s < circuit.sites.size(); s++) {
+        const Site &site = circuit.sites[s];
+        const CellDef &cell = circuit.cell_of(site.instance);
+        if (site.output || cell.kind != CellKind::BlackBox)
+            continue;
+        const std::string &pin = cell.pins[site.pin].name;
+        const Net &net = circuit.nets[site.net];
+        int tie_driver = net.driver_site >= 0 && circuit.cell_of(circuit.sites[net.driver_site].instance).kind == CellKind::Tie;
+        bool tied = tie_driver || net.source == SourceKind::Constant0 || net.source == SourceKind::Constant1;
+        bool march = memory_test_pin(cell, pin);
+        std::string kind = march ? "memory_test" : tied ? "tied" : base_name(pin).find("CLK") != std::string::npos ? "clock" : "other";
+        std::vector<int> walk{(int)s}, stack{(int)s};
+        std::set<int> seen{(int)s};
+        while (!stack.empty()) {
+            int at = stack.back();
+            stack.pop_back();
+            const Net &from = circuit.nets[circuit.sites[at].net];
+            int driver = from.driver_site;
+            if (driver < 0 || !unobservable(driver) || !seen.insert(driver).second)
+                continue;
+            walk.push_back(driver);
+            int instance = circuit.sites[driver].instance;
+            const CellDef &driver_cell = circuit.cell_of(instance);
+            for (size_t p = 0; p < driver_cell.pins.size(); p++) {
+                int input = circuit.instance_first_site[instance] + (int)p;
+                if (!circuit.sites[input].output && unobservable(input) && seen.insert(input).second) {
+                    walk.push_back(input);
+                    stack.push_back(input);
+                }
+            }
+        }
+        for (int w : walk)
+            for (int v = 0; v < 2; v++) {
+                Fault &fault = circuit.faults[w * 2 + v];
+                if (fault.cls != SU || fault.reason != "sram_only")
+                    continue;
+                fault.reason = (w == (int)s ? "macro_pin_" : "to_pin_") + kind;
+                circuit.memory_test[w * 2 + v] = march;
             }
     }
 

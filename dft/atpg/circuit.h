@@ -96,7 +96,7 @@ struct Chain {
     std::vector<int> flops;
 };
 
-enum FaultClass { Unclassified, DT, DI, TI, BL, UU, RE, AU, UD };
+enum FaultClass { Unclassified, DT, DI, TI, BL, UU, RE, AU, SU, UD };
 const char *class_name(FaultClass c);
 
 struct Fault {
@@ -138,6 +138,8 @@ struct Circuit {
     std::vector<std::string> clear_exceptions; // clear pins that do not follow the reset port in test mode
     long clear_pins = 0, clear_pins_tied = 0;
     std::vector<char> returned;           // implied faults that the chain test simulation did not detect
+    std::vector<std::pair<std::string, std::vector<std::string>>> memory_test_pins; // macro cell, pins the memory test drives
+    std::vector<char> memory_test;        // scan-unobservable faults on the memory test's path to a macro pin
     std::vector<uint8_t> di_reason_set;
     std::vector<int> inputs, outputs;     // port nets in port order
     std::vector<int> blackbox_outputs;
@@ -172,7 +174,7 @@ struct Options {
     std::string reset_port;
     bool reset_patterns = true;
     bool require_target = false;
-    double outside_target = 99.0;
+    std::vector<std::pair<std::string, std::vector<std::string>>> memory_test_pins;
     int chain_window = 96;
     int shift_patterns = 16;
     std::string chain_cache;

@@ -49,13 +49,25 @@ struct ChainTestStats {
 void confirm_implied(Circuit &circuit, int threads, int window, const std::string &cache, const std::string &key,
                      ChainTestStats &stats);
 
-// Scan enable faults the chain test missed, simulated in the load_unload after the reset pattern's pulse
+// Scan enable faults the chain test missed, simulated in the load_unload after the reset pattern's pulse,
+// then in the patterns after it; those still open are proven to change no shift edge or get a load of their own
 struct ResetShiftStats {
     int reset_pattern = -1;
-    long candidates = 0, unload = 0, later = 0;
+    long candidates = 0, unload = 0, later = 0, proven = 0, own_patterns = 0, open = 0;
     double seconds = 0;
 };
-void confirm_after_reset(Circuit &circuit, const std::vector<Pattern> &patterns, int threads, int later,
-                         ResetShiftStats &stats);
+void confirm_after_reset(Circuit &circuit, std::vector<Pattern> &patterns, int threads, int later, int conflicts,
+                         double toggle, uint64_t seed, ResetShiftStats &stats);
+
+// Shift frame of one fault (shift constants, one edge): NoEffect when SAT proves that no register and
+// input values let the fault change what any register loads
+enum class ShiftOutcome { NoEffect, Effect, Undecided };
+ShiftOutcome shift_frame_proof(const Circuit &circuit, int site, int stuck, int conflicts);
+// The care bits of a load whose last edge of some group the fault changes for any value of the cells it
+// leaves open, with a capture group that leaves that register alone
+bool shift_frame_pattern(const Circuit &circuit, int site, int stuck, const Pattern &previous, int conflicts,
+                         Pattern &pattern);
+// A capture group that holds none of the registers the fault reaches, where there is one
+int shift_frame_other_group(const Circuit &circuit, int site);
 
 void fill_pattern(const Circuit &circuit, Pattern &pattern, const std::string &fill, uint64_t seed);

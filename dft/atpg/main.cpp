@@ -18,7 +18,7 @@ void usage() {
                  "            [--constant PORT=VALUE...] [--scan-enable PORT] [--threads N] [--seed N]\n"
                  "            [--fill adjacent|random] [--target PERCENT] [--conflicts N] [--compaction N]\n"
                  "            [--random-batches N] [--attempt 1|2|3] [--attempts FILE] [--reset PORT] [--no-reset-patterns]\n"
-                 "            [--require-target] [--outside-target PERCENT] [--chain-window N] [--shift-patterns N] [--expected FILE] [--plant-error [--plant-cell CELL]]\n";
+                 "            [--require-target] [--memory-test-pins CELL:PIN,PIN...] [--chain-window N] [--shift-patterns N] [--expected FILE] [--plant-error [--plant-cell CELL]]\n";
 }
 
 Options parse_options(int argc, char **argv) {
@@ -72,8 +72,18 @@ Options parse_options(int argc, char **argv) {
             options.reset_patterns = false;
         else if (arg == "--require-target")
             options.require_target = true;
-        else if (arg == "--outside-target")
-            options.outside_target = std::stod(value());
+        else if (arg == "--memory-test-pins") {
+            std::string text = value();
+            size_t colon = text.find(':');
+            if (colon == std::string::npos || colon + 1 == text.size())
+                throw Fatal("--memory-test-pins takes CELL:PIN,PIN..., not " + text);
+            std::vector<std::string> pins;
+            std::istringstream list(text.substr(colon + 1));
+            std::string pin;
+            while (std::getline(list, pin, ','))
+                pins.push_back(pin);
+            options.memory_test_pins.push_back({text.substr(0, colon), pins});
+        }
         else if (arg == "--chain-cache")
             options.chain_cache = value();
         else if (arg == "--chain-window")
@@ -187,6 +197,7 @@ int main(int argc, char **argv) {
         std::cerr << "atpg: read " << circuit.netlist.instances.size() << " instances\n";
 
         build_circuit(circuit, options);
+        circuit.memory_test_pins = options.memory_test_pins;
 
         // Traced chains against the description
         std::vector<std::string> orientation;
@@ -235,6 +246,17 @@ int main(int argc, char **argv) {
                   << " data-dependent implied faults\n";
 
         classify_structural(circuit);
+        for (auto &[cell, pins] : options.memory_test_pins)
+            for (auto &pin : pins) {
+                long found = 0;
+                for (auto &site : circuit.sites) {
+                    const CellDef &def = circuit.cell_of(site.instance);
+                    const std::string &name = def.pins[site.pin].name;
+                    found += def.name == cell && !site.output && name.substr(0, name.find('[')) == pin;
+                }
+                if (!found)
+                    throw Fatal("--memory-test-pins names " + cell + " " + pin + ", which no instance has as an input");
+            }
 
         // Patterns
         std::vector<Pattern> patterns;
@@ -248,7 +270,7 @@ int main(int argc, char **argv) {
         auto planted = [&](size_t f) {
             const Site &site = circuit.sites[f / 2];
             return options.plant_error && site.output && circuit.cell_of(site.instance).name == options.plant_cell &&
-                   (faults[f].cls == AU || faults[f].cls == RE || faults[f].cls == BL);
+                   (faults[f].cls == AU || faults[f].cls == SU || faults[f].cls == RE || faults[f].cls == BL);
         };
         for (size_t f = 0; f < faults.size(); f++) {
             if (faults[f].cls != Unclassified && faults[f].cls != UD && !planted(f))
@@ -276,9 +298,12 @@ int main(int argc, char **argv) {
         }
 
         ResetShiftStats reset_shift;
-        confirm_after_reset(circuit, patterns, options.threads, options.shift_patterns, reset_shift);
+        confirm_after_reset(circuit, patterns, options.threads, options.shift_patterns, options.conflict_limit * 5,
+                            options.random_toggle, options.seed, reset_shift);
         std::cerr << "atpg: shift after the reset pulse detects " << reset_shift.unload + reset_shift.later << " of "
-                  << reset_shift.candidates << " scan enable faults that the chain test did not\n";
+                  << reset_shift.candidates << " scan enable faults that the chain test did not; " << reset_shift.proven
+                  << " proven to change no shift edge, " << reset_shift.own_patterns << " detected by loads of their own, "
+                  << reset_shift.open << " open\n";
 
         // Scan enable faults that neither the chain test nor the loads after
         // the reset pattern show were found by no pattern, and nothing proves
@@ -336,13 +361,12 @@ int main(int argc, char **argv) {
         double test_coverage = testable ? 100.0 * detected / testable : 0;
         bool met = test_coverage >= options.target;
 
-        // Faults seen only through an SRAM stay AU in the official figure; the figure without them is held to the target
-        long behind_sram = 0;
-        for (auto &fault : faults)
-            if (fault.cls == AU && fault.reason.rfind("sram_blackbox", 0) == 0)
-                behind_sram++;
-        long outside = testable - behind_sram;
-        bool outside_met = outside && (double)detected * 100.0 >= options.outside_target * (double)outside;
+        // Scan-unobservable faults stay in the official figure's denominator; the figure without them is reported beside it
+        long unobservable = by_class[SU];
+        long scan_reach = testable - unobservable;
+        long memory_tested = 0;
+        for (size_t f = 0; f < faults.size(); f++)
+            memory_tested += faults[f].cls == SU && circuit.memory_test[f];
         long undetected = by_class[UD];
         double run_seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - started).count();
 
@@ -374,7 +398,7 @@ int main(int argc, char **argv) {
         attempt_line << aims[std::stoi(options.attempt)] << " (" << (options.three_valued ? "three-valued" : "binary")
                      << " SAT, " << (circuit.reset_net >= 0 && options.reset_patterns ? "reset patterns" : "no reset patterns")
                      << (options.plant_error ? ", planted error" : "") << ") -> test coverage " << percent_floor(detected, testable)
-                     << "%, outside the SRAM-only faults " << percent_floor(detected, outside) << "%, AU " << by_class[AU]
+                     << "%, without SU in the denominator " << percent_floor(detected, scan_reach) << "%, AU " << by_class[AU] << ", SU " << unobservable
                      << ", UD " << undetected << ", " << counts.patterns << " patterns, " << std::fixed << std::setprecision(1)
                      << run_seconds << " s";
         auto attempt_lines = record_line(options.attempts_file, "attempt " + options.attempt, attempt_line.str());
@@ -478,7 +502,7 @@ int main(int argc, char **argv) {
         report << "  uncollapsed " << total << " (2 x " << circuit.sites.size() << " signal pins)\n";
         report << "  collapsed " << collapsed << " (equivalence through single-output cells and fanout-free nets)\n";
         report << "  class      uncollapsed   collapsed\n";
-        for (FaultClass c : {DT, DI, TI, BL, UU, RE, AU, UD})
+        for (FaultClass c : {DT, DI, TI, BL, UU, RE, AU, SU, UD})
             report << "  " << class_name(c) << "         " << std::setw(11) << by_class[c] << " " << std::setw(11)
                    << collapsed_by_class[c] << "\n";
         {
@@ -496,12 +520,27 @@ int main(int argc, char **argv) {
         report << "  RE by SAT on the fault's cone without the test constraints (all inputs and flops free, every flop observed), UNSAT\n";
         report << "\nCoverage\n";
         report << "  test coverage  " << percent_floor(detected, testable) << "% (" << detected << " of " << testable
-               << "), target " << options.target << "%: " << (met ? "met" : "MISSED, limit: the SRAM black boxes") << "\n";
+               << "), target " << options.target << "%: " << (met ? "met" : "MISSED") << "\n";
+        report << "    (DT + DI) / (all - TI - BL - UU - RE); the " << unobservable
+               << " SU faults stay in the denominator as not detected\n";
         report << "  fault coverage " << percent_floor(detected, total) << "% (" << detected << " of " << total << ")\n";
         report << "  collapsed test coverage " << percent_floor(collapsed_detected, collapsed_testable) << "%\n";
-        report << "  AU seen only through the SRAM black boxes " << behind_sram << " (" << percent(behind_sram, testable)
-               << "% of the faults counted); the highest test coverage with them untested is "
-               << percent_floor(testable - behind_sram, testable) << "%\n";
+        report << "  test coverage without SU in the denominator " << percent_floor(detected, scan_reach) << "% (" << detected
+               << " of " << scan_reach << "), for information only\n";
+        report << "  SU, scan can't observe: " << unobservable << " (" << percent(unobservable, testable)
+               << "% of the faults counted), the highest test coverage with them is "
+               << percent_floor(testable - unobservable, testable) << "%\n";
+        {
+            std::map<std::string, long> su_reasons;
+            for (auto &fault : faults)
+                if (fault.cls == SU)
+                    su_reasons[fault.reason]++;
+            for (auto &[reason, count] : su_reasons)
+                report << "    " << std::left << std::setw(24) << reason << std::right << std::setw(8) << count << "\n";
+            report << "    on the memory test's path from the collar to a macro pin it drives (macro_pin_memory_test and "
+                      "to_pin_memory_test): "
+                   << memory_tested << "\n";
+        }
         {
             long shift_only = 0;
             for (auto &fault : faults)
@@ -509,13 +548,11 @@ int main(int argc, char **argv) {
             report << "  UD scan enable faults in shift polarity that neither the chain test nor the loads after the reset show " << shift_only << " ("
                    << percent(shift_only, testable) << "%)\n";
         }
-        report << "  test coverage outside the SRAM-only faults " << percent_floor(detected, outside) << "% (" << detected
-               << " of " << outside << "), target " << options.outside_target << "%: " << (outside_met ? "met" : "MISSED") << "\n";
 
         std::map<std::string, std::map<std::string, long>> by_unit_reason;
         std::map<std::string, std::string> example;
         for (size_t f = 0; f < faults.size(); f++) {
-            if (faults[f].cls != UD && faults[f].cls != AU)
+            if (faults[f].cls != UD && faults[f].cls != AU && faults[f].cls != SU)
                 continue;
             const Site &site = circuit.sites[f / 2];
             std::string key = std::string(class_name(faults[f].cls)) + " " + faults[f].reason;
@@ -545,7 +582,11 @@ int main(int argc, char **argv) {
             report << "  " << key << " " << count << "\n";
         report << "  after the reset pulse (pattern " << reset_shift.reset_pattern << "), of the " << reset_shift.candidates
                << " returned faults: " << reset_shift.unload << " DT in its unload, " << reset_shift.later << " DT in the "
-               << options.shift_patterns << " patterns after it, at their output strobes or in their unloads (" << std::setprecision(1) << reset_shift.seconds << " s)\n";
+               << options.shift_patterns << " patterns after it, at their output strobes or in their unloads; of the rest "
+               << reset_shift.proven << " AU shift_frame_unsat (SAT under the shift constants, every register and input free: "
+               << "no value lets the fault change what a shift edge loads), " << reset_shift.own_patterns
+               << " DT by a load of their own appended to the set, " << reset_shift.open << " left UD ("
+               << std::setprecision(1) << reset_shift.seconds << " s)\n";
 
         report << "\nPatterns\n";
         std::map<int, int> per_group;
@@ -569,7 +610,7 @@ int main(int argc, char **argv) {
         report << "\nCoverage attempts (the best is the highest official test coverage)\n";
         for (auto &line : attempt_lines)
             report << "  " << line << "\n";
-        report << "  limit: the SRAM black boxes, which leave at most " << percent_floor(testable - behind_sram, testable)
+        report << "  limit: the scan-unobservable faults, which leave at most " << percent_floor(testable - unobservable, testable)
                << "% test coverage\n";
         report << "\nPattern set settings (no effect on coverage)\n";
         report << "  this run: fill " << options.fill << ", compaction " << options.compaction_faults << " faults per pattern, reverse-order "
@@ -577,13 +618,14 @@ int main(int argc, char **argv) {
                << std::setprecision(3) << options.random_toggle << "\n";
         for (auto &line : setting_lines)
             report << "  " << line << "\n";
-        // Pass: the faults outside the SRAM black boxes meet the target
-        bool pass = outside_met && circuit.clear_exceptions.empty() && (!options.require_target || met);
+        // Pass: no fault left undecided, every clear pin follows the reset port and, where required, the official target met
+        bool pass = undetected == 0 && circuit.clear_exceptions.empty() && (!options.require_target || met);
         std::ostringstream verdict;
         verdict << "test coverage " << percent_floor(detected, testable) << "% against " << options.target << "%: "
-                << (met ? "met" : "MISSED (limit: the SRAM black boxes, ceiling " + percent_floor(testable - behind_sram, testable) + "%)")
-                << "; outside the SRAM-only faults " << percent_floor(detected, outside) << "% against " << options.outside_target
-                << "%: " << (outside_met ? "met" : "MISSED") << "; UD " << undetected
+                << (met ? "met" : "MISSED (limit: the scan-unobservable faults, ceiling " +
+                                      percent_floor(testable - unobservable, testable) + "%)")
+                << "; without SU in the denominator " << percent_floor(detected, scan_reach) << "%; SU " << unobservable
+                << "; UD " << undetected
                 << (circuit.clear_exceptions.empty() ? "" : "; clear pins not following the reset port " +
                                                                std::to_string(circuit.clear_exceptions.size()))
                 << (options.require_target ? "; official target required" : "");
@@ -634,7 +676,7 @@ int main(int argc, char **argv) {
                 else if (key == "collapsed")
                     have = collapsed;
                 else
-                    for (FaultClass c : {DT, DI, TI, BL, UU, RE, AU, UD})
+                    for (FaultClass c : {DT, DI, TI, BL, UU, RE, AU, SU, UD})
                         if (key == class_name(c))
                             have = by_class[c];
                 if (have < 0)

@@ -177,6 +177,8 @@ def corner(arguments, name, sdf_dir, run_dir, liberty, spef, mtm, lines):
             re.findall(r"^PATTERN (\d+) compares (\d+) mismatches (\d+)", simulation, re.M)}
     end = re.search(r"^STIL BENCH END compares (\d+) mismatches (\d+)", simulation, re.M)
     lines.append("")
+    if bench.get("drawn"):
+        lines.append(f"  drawn with seed {bench.get('draw_seed')}: patterns " + ", ".join(str(n) for n in bench["drawn"]))
     kinds = bench.get("kinds", [""] * len(names))
     lines.append(f"  {'pattern':<14}{'kind':<18}{'compares':>10}{'expected':>10}{'mismatches':>12}")
     for index, pattern in enumerate(names):

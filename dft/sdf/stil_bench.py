@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import random
 import re
 import sys
 
@@ -37,7 +38,7 @@ class Run:
     that every held input has its value from the file.
     """
 
-    def __init__(self, stil, selection):
+    def __init__(self, stil, selection, draw=0, seed=1):
         self.stil = stil
         self.inputs = [name for name, kind in stil.signals.items() if kind in ("In", "InOut")]
         self.outputs = [name for name, kind in stil.signals.items() if kind in ("Out", "InOut")]
@@ -57,6 +58,8 @@ class Run:
         self.observing = None
         self.prologue, self.units = self.split()
         self.selected = self.resolve(selection)
+        self.drawn = self.draw(draw, seed)
+        self.selected = sorted(set(self.selected) | set(self.drawn))
         self.rows = {unit: row for row, unit in enumerate(self.selected)}
         self.names = [self.units[unit].label for unit in self.selected]
         self.kinds = [self.units[unit].kind for unit in self.selected]
@@ -122,6 +125,18 @@ class Run:
                 raise StilError(f"no pattern for '{word}' among the {last} patterns after the chain test")
             chosen += found
         return sorted(set(chosen))
+
+    def draw(self, count, seed):
+        """count capture patterns of each group, drawn with the seed from those not selected."""
+        generator = random.Random(seed)
+        drawn = []
+        groups = sorted({unit.group for unit in self.units if unit.group is not None})
+        for group in groups:
+            pool = [unit.index for unit in self.units if unit.group == group and unit.index not in self.selected]
+            if len(pool) < count:
+                raise StilError(f"group {group} has {len(pool)} capture patterns left to draw {count} from")
+            drawn += sorted(generator.sample(pool, count))
+        return drawn
 
     def run(self):
         self.block(self.prologue, {})
@@ -443,12 +458,14 @@ def main():
                         help="chain_test, groupN (first capture pattern of group N), reset (first reset pattern) "
                              "or pattern numbers")
     parser.add_argument("--probes", help="JSON list of cell arcs to time")
+    parser.add_argument("--draw", type=int, default=0, help="capture patterns of each group drawn at random")
+    parser.add_argument("--seed", type=int, default=1, help="seed of the draw")
     arguments = parser.parse_args()
 
     try:
         with open(arguments.stil) as handle:
             stil = Stil(handle.read())
-        run = Run(stil, arguments.select)
+        run = Run(stil, arguments.select, arguments.draw, arguments.seed)
         run.run()
     except StilError as error:
         sys.exit(f"stil_bench: {arguments.stil}: {error}")
@@ -474,6 +491,8 @@ def main():
         "patterns": run.names,
         "kinds": run.kinds,
         "numbers": run.selected,
+        "drawn": run.drawn,
+        "draw_seed": arguments.seed,
         "dropped": run.dropped,
         "compares": [run.compares.get(index, 0) for index in range(len(run.names))],
         "vectors": len(run.vectors),

@@ -3,6 +3,7 @@
 #include "stil.hpp"
 
 #include <algorithm>
+#include <array>
 #include <atomic>
 #include <chrono>
 #include <cmath>
@@ -207,6 +208,7 @@ struct Job {
     bool compare_before = false;         // strobes before the first load
     int fault = -1;
     int id = 0;
+    int start = 2;                       // every register's power-up value: 0, 1 or 2 for unknown
 };
 
 struct Mismatch {
@@ -315,6 +317,12 @@ public:
         }
         sim_.active = lanes >= 64 ? ALL : (uint64_t(1) << lanes) - 1;
         sim_.reset();
+        for (int value = 0; value < 2; value++) {
+            uint64_t lanes_at = 0;
+            for (int l = 0; l < lanes; l++)
+                if (jobs[l].start == value) lanes_at |= uint64_t(1) << l;
+            if (lanes_at) sim_.start_states(lanes_at, value);
+        }
 
         // vectors of every lane
         std::vector<std::vector<uint8_t>> chars(lanes);
@@ -908,7 +916,112 @@ Structures find_structures(const Context &ctx) {
                     for (int o : load.outputs) work.push_back(o);
             }
         }
-        s.role[i] = scan_out ? "scan-out mux" : clock ? "test clock mux" : reset ? "reset bypass mux" : "other test_mode mux";
+        int a0 = inst.type->input_index("A0");
+        bool from_array = false;
+        for (int net = a0 >= 0 ? inst.inputs[a0] : -1, steps = 0; net >= 0 && d.driver[net] >= 0 && steps < 100; steps++) {
+            const Instance &dr = nl.instances[d.driver[net]];
+            from_array = dr.type->kind == CellType::BLACKBOX;
+            if (from_array || !single_input(dr)) break;
+            for (int n : dr.inputs)
+                if (n >= 0) net = n;
+        }
+        s.role[i] = scan_out ? "scan-out mux" : clock ? "test clock mux" : reset ? "reset bypass mux"
+                    : from_array ? "fold read mux" : "other test_mode mux";
+    }
+
+    // The first cell before a net that is not a buffer or an inverter
+    auto source_cell = [&](int net) {
+        for (int steps = 0; steps < 1000 && net >= 0; steps++) {
+            int dr = d.driver[net];
+            if (dr < 0 || !single_input(nl.instances[dr])) return dr;
+            for (int n : nl.instances[dr].inputs)
+                if (n >= 0) net = n;
+        }
+        return -1;
+    };
+
+    // Fold: the exclusive or in front of each fold read mux's test input
+    for (auto &r : std::map<int, std::string>(s.role)) {
+        if (r.second != "fold read mux") continue;
+        const Instance &mux = nl.instances[r.first];
+        int a1 = mux.type->input_index("A1");
+        int xor_cell = a1 >= 0 && mux.inputs[a1] >= 0 ? source_cell(mux.inputs[a1]) : -1;
+        if (xor_cell >= 0 && nl.instances[xor_cell].type->name.find("xor2") != std::string::npos)
+            s.role[xor_cell] = "fold xor";
+    }
+
+    // Collar: the register that every driven macro input pin reads through logic (the memory
+    // test's select, since synthesis folds the collar's multiplexers into other gates), and every
+    // cell on that register's buffers whose output reaches a macro pin
+    std::set<int> macro_pin_nets;
+    std::set<int> common;
+    bool first_pin = true;
+    for (size_t i = 0; i < nl.instances.size(); i++) {
+        const Instance &macro = nl.instances[i];
+        if (macro.type->kind != CellType::BLACKBOX) continue;
+        for (size_t p = 0; p < macro.inputs.size(); p++) {
+            int n = macro.inputs[p];
+            if (n < 0) continue;
+            macro_pin_nets.insert(n);
+            int source = source_cell(n);
+            if (macro.type->inputs[p].find("CLK") != std::string::npos || source < 0 ||
+                nl.instances[source].type->name.compare(0, 10, "sg13g2_tie") == 0)
+                continue;
+            std::set<int> registers, seen;
+            std::vector<int> work{n};
+            while (!work.empty()) {
+                int net = work.back();
+                work.pop_back();
+                if (net < 0 || !seen.insert(net).second || d.driver[net] < 0) continue;
+                const Instance &dr = nl.instances[d.driver[net]];
+                if (dr.type->kind == CellType::FLOP) {
+                    registers.insert(net);
+                    continue;
+                }
+                if (dr.type->kind != CellType::COMB) continue;
+                for (int m : dr.inputs) work.push_back(m);
+            }
+            if (first_pin) common = registers;
+            else {
+                std::set<int> both;
+                for (int r : registers)
+                    if (common.count(r)) both.insert(r);
+                common = both;
+            }
+            first_pin = false;
+        }
+    }
+    std::set<int> select_roots = common;
+    auto reaches_macro_pin = [&](int inst) {
+        std::vector<int> work(nl.instances[inst].outputs.begin(), nl.instances[inst].outputs.end());
+        std::set<int> seen;
+        while (!work.empty()) {
+            int net = work.back();
+            work.pop_back();
+            if (net < 0 || !seen.insert(net).second) continue;
+            if (macro_pin_nets.count(net)) return true;
+            for (auto &l : loads[net])
+                if (nl.instances[l.first].type->kind == CellType::COMB)
+                    for (int o : nl.instances[l.first].outputs) work.push_back(o);
+        }
+        return false;
+    };
+    std::vector<int> tree(select_roots.begin(), select_roots.end());
+    std::set<int> tree_seen;
+    while (!tree.empty()) {
+        int net = tree.back();
+        tree.pop_back();
+        if (!tree_seen.insert(net).second) continue;
+        for (auto &l : loads[net]) {
+            const Instance &load = nl.instances[l.first];
+            if (load.type->kind != CellType::COMB || s.role.count(l.first)) continue;
+            if (single_input(load)) {
+                s.role[l.first] = "collar select";
+                for (int o : load.outputs) tree.push_back(o);
+            } else if (reaches_macro_pin(l.first)) {
+                s.role[l.first] = "collar select";
+            }
+        }
     }
     for (auto &r : s.role) s.count[r.second]++;
 
@@ -999,7 +1112,7 @@ int inject(Context &ctx, std::ostream &log) {
             else
                 structural_quiet.push_back(i);
         }
-        if (f.cls == "RE" || f.cls == "BL" || f.cls == "AU") {
+        if (f.cls == "RE" || f.cls == "BL" || f.cls == "AU" || f.cls == "SU") {
             if (on_reset_network(ctx, structures, f))
                 reset_untestable[f.cls + " " + f.reason].push_back(i);
             else
@@ -1172,13 +1285,43 @@ int inject(Context &ctx, std::ostream &log) {
         }
     }
 
+    // A detected fault whose pattern shows only unknown values from unknown contents is simulated
+    // again in that pattern from every register and latch at 0 and at 1. A fault that makes part of a
+    // chain hold or circulate its contents is seen only where those contents are known.
+    std::map<int, std::array<JobResult, 2>> from_start;
+    {
+        std::vector<Job> again;
+        for (int f : chosen) {
+            const Fault &fault = ctx.faults[f];
+            const Outcome &o = outcome[f];
+            if (fault.cls != "DT" || o.definite > 0 || o.unknown == 0) continue;
+            for (int value = 0; value < 2; value++) {
+                int p = std::max(0, fault.pattern);
+                Job j = unit_job(prog, p, p);
+                j.fault = f;
+                j.start = value;
+                j.id = again.size();
+                again.push_back(j);
+            }
+        }
+        std::vector<std::pair<Job, JobResult>> again_results;
+        if (!again.empty()) run_passes(ctx, make_passes(prog, again, true), again_results, nullptr);
+        for (auto &r : again_results)
+            if (r.first.fault >= 0) from_start[r.first.fault][r.first.start] = r.second;
+            else good_bad += r.second.definite + r.second.unknown;
+    }
+    auto known_starts = [&](int f) {
+        auto it = from_start.find(f);
+        return it != from_start.end() && it->second[0].definite > 0 && it->second[1].definite > 0;
+    };
+
     // verdict per fault
     auto detect_ok = [&](int f) {
         const Fault &fault = ctx.faults[f];
         const Outcome &o = outcome[f];
         // A chain fault can leave registers unclocked, which three values keep unknown,
         // so an unknown value where the chain test expects one counts as its mismatch.
-        return o.definite > 0 || (fault.cls == "DI" && o.unknown > 0);
+        return o.definite > 0 || (fault.cls == "DI" && o.unknown > 0) || known_starts(f);
     };
     auto quiet_ok = [&](int f) { return outcome[f].definite == 0; };
     std::map<std::string, std::pair<int, int>> stratum_result, structure_result;   // injected, failed
@@ -1238,8 +1381,11 @@ int inject(Context &ctx, std::ostream &log) {
         }
         out << "drawn " << drawn_count << ", with the structures below " << chosen.size() << " detected faults\n\n";
 
-        out << "Structures found in the netlist (mux2 cells whose select comes from the test_mode pad, sorted by\n"
-               "what their output reaches through buffers and inverters), every fault on them injected\n\n";
+        out << "Structures found in the netlist, every fault on them injected: clock gates, mux2 cells whose select\n"
+               "comes from the test_mode pad (sorted by what their output reaches through buffers and inverters, a\n"
+               "fold read mux takes an SRAM output), the exclusive or in front of each fold read mux, and the collar\n"
+               "select (the register behind the select of every mux2 that drives a macro pin, its buffers, and each\n"
+               "cell on them whose output reaches a macro pin)\n\n";
         out << "structure              cells  faults by class                   detected  failed  untestable  failed\n";
         for (auto &c : structures.count) {
             std::string classes;
@@ -1253,8 +1399,10 @@ int inject(Context &ctx, std::ostream &log) {
         for (auto &c : structures.count) {
             if (c.first == "clock gate") continue;
             out << c.first << ":";
+            int shown = 0;
             for (auto &r : structures.role)
-                if (r.second == c.first) out << " " << ctx.netlist.instances[r.first].name;
+                if (r.second == c.first && shown++ < 12) out << " " << ctx.netlist.instances[r.first].name;
+            if (shown > 12) out << " and " << shown - 12 << " more";
             out << "\n";
         }
         out << "detected faults on them in their own pattern (DI in the chain test); the others in the chain test\n"
@@ -1280,7 +1428,12 @@ int inject(Context &ctx, std::ostream &log) {
         bool ok = mode == 0 ? detect_ok(f) : quiet_ok(f);
         std::string result;
         if (mode == 0)
-            result = o.definite ? "mismatch" : o.unknown ? "only unknown values at strobes" : "no mismatch";
+            result = o.definite ? "mismatch"
+                     : from_start.count(f)
+                         ? std::string("only unknown values at strobes; from every register at 0 ") +
+                               (from_start[f][0].definite ? "mismatch" : "no mismatch") + ", at 1 " +
+                               (from_start[f][1].definite ? "mismatch" : "no mismatch")
+                     : o.unknown ? "only unknown values at strobes" : "no mismatch";
         else
             // an unknown value only says that detection depends on a state the patterns leave open
             result = o.definite ? "mismatch" : o.unknown ? "unknown values at strobes, no definite mismatch" : "no mismatch";
@@ -1324,7 +1477,14 @@ int inject(Context &ctx, std::ostream &log) {
     if (!ctx.opt.cell.empty()) enough = drawn_count > 0;
     bool found = !ctx.opt.cell.empty() || !structures.role.empty();
     bool pass = deviations == 0 && good_bad == 0 && enough && found;
-    out << "\n" << deviations << " deviations\n";
+    out << "\ndetected faults that show a definite mismatch only from known starts (every register and latch at 0,\n"
+           "then at 1), and do so from both: ";
+    {
+        int both = 0;
+        for (auto &fs : from_start) both += known_starts(fs.first);
+        out << both << " of " << from_start.size() << " simulated again\n";
+    }
+    out << deviations << " deviations\n";
     if (!enough) out << "too few detected faults to inject\n";
     if (!found) out << "no clock gate, test_mode mux or scan pad found\n";
     out << (pass ? "PATTERNS INJECT PASS\n" : "PATTERNS INJECT FAIL\n");
@@ -1334,8 +1494,82 @@ int inject(Context &ctx, std::ostream &log) {
     return pass ? 0 : 1;
 }
 
+// Every implied fault on a shift clock in the chain test, once from all registers at 0 and once
+// from all at 1. A stuck clock leaves its registers at their power-up value, which three values
+// keep unknown, so only a definite mismatch from both starts shows that the fault fails on a tester.
+int starts(Context &ctx, std::ostream &log) {
+    const Program &prog = ctx.program;
+    auto t0 = std::chrono::steady_clock::now();
+    ctx.faults = read_faults(ctx.opt.faults, ctx.netlist);
+    std::vector<int> chosen;
+    for (size_t i = 0; i < ctx.faults.size(); i++)
+        if (ctx.faults[i].cls == "DI" && ctx.faults[i].reason == "chain_test:clock") chosen.push_back(i);
+    std::vector<Job> jobs;
+    for (int f : chosen)
+        for (int value = 0; value < 2; value++) {
+            Job j = unit_job(prog, 0, 0);
+            j.fault = f;
+            j.start = value;
+            j.id = jobs.size();
+            jobs.push_back(j);
+        }
+    auto passes = make_passes(prog, jobs, true);
+    std::vector<std::pair<Job, JobResult>> results;
+    run_passes(ctx, passes, results, nullptr);
+    double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - t0).count();
+
+    // outcome per fault and start value
+    std::map<int, std::array<JobResult, 2>> outcome;
+    long long good_bad = 0;
+    for (auto &r : results) {
+        if (r.first.fault < 0) {
+            good_bad += r.second.definite + r.second.unknown;
+            continue;
+        }
+        outcome[r.first.fault][r.first.start] = r.second;
+    }
+    std::ofstream out(ctx.opt.out + "/clock_starts.txt");
+    if (!out) throw Error("cannot write to " + ctx.opt.out);
+    out << "STIL " << ctx.opt.stil << "\nfault list " << ctx.opt.faults << "\nnetlist " << ctx.opt.netlist << "\n";
+    char buf[256];
+    std::snprintf(buf, sizeof buf, "simulation %.1f s on %d threads, %zu passes (lane 0 the good machine)\n", seconds,
+                  ctx.opt.threads, passes.size());
+    out << buf << "\nDI chain_test:clock faults in the chain test from every register at 0 and at 1: " << chosen.size()
+        << "\n\n";
+    long long failing[2] = {0, 0}, unknown_only[2] = {0, 0};
+    int deviations = 0;
+    for (int f : chosen) {
+        const Fault &fault = ctx.faults[f];
+        bool ok = true;
+        std::string text;
+        for (int value = 0; value < 2; value++) {
+            const JobResult &r = outcome[f][value];
+            failing[value] += r.definite > 0;
+            unknown_only[value] += r.definite == 0 && r.unknown > 0;
+            ok &= r.definite > 0;
+            text += " | from " + std::to_string(value) + ": " + std::to_string(r.definite) + " definite, " +
+                    std::to_string(r.unknown) + " unknown" +
+                    (r.mismatches.empty() ? std::string() : ", first " + mismatch_text(r.mismatches[0]));
+        }
+        if (!ok) {
+            deviations++;
+            out << fault.instance << " " << fault.pin << " " << fault.stuck << " " << fault.cls << " " << fault.reason
+                << text << "  DEVIATION\n";
+        }
+    }
+    for (int value = 0; value < 2; value++)
+        out << "from " << value << ": " << failing[value] << " with a definite mismatch, " << unknown_only[value]
+            << " with unknown values only\n";
+    if (good_bad) out << "good machine mismatches: " << good_bad << "\n";
+    bool pass = deviations == 0 && good_bad == 0 && !chosen.empty();
+    if (chosen.empty()) out << "no DI chain_test:clock fault in the fault list\n";
+    out << deviations << " deviations\n" << (pass ? "PATTERNS STARTS PASS\n" : "PATTERNS STARTS FAIL\n");
+    log << "clock faults " << chosen.size() << ", " << deviations << " deviations, " << seconds << " s\n";
+    return pass ? 0 : 1;
+}
+
 void usage() {
-    std::cerr << "usage: patsim check|power|inject --netlist V --stil F --chains C --liberty L [--liberty L]\n"
+    std::cerr << "usage: patsim check|power|inject|starts --netlist V --stil F --chains C --liberty L [--liberty L]\n"
                  "       [--blackbox LIB] [--faults F] [--seed N] [--detected N] [--untestable N] [--reset-untestable N]\n"
                  "       [--per-stratum N] [--per-group N] [--cell NAME]\n"
                  "       [--threads N] --out DIR\n";
@@ -1381,7 +1615,7 @@ int main(int argc, char **argv) {
             return 2;
         }
     }
-    if (opt.mode != "check" && opt.mode != "power" && opt.mode != "inject") {
+    if (opt.mode != "check" && opt.mode != "power" && opt.mode != "inject" && opt.mode != "starts") {
         usage();
         return 2;
     }
@@ -1451,7 +1685,9 @@ int main(int argc, char **argv) {
 
         if (opt.out.empty()) throw Error("no --out folder");
         ctx.power = opt.mode == "power";
-        int status = opt.mode == "inject" ? inject(ctx, std::cerr) : check(ctx, std::cerr);
+        int status = opt.mode == "inject"   ? inject(ctx, std::cerr)
+                     : opt.mode == "starts" ? starts(ctx, std::cerr)
+                                            : check(ctx, std::cerr);
         double total = std::chrono::duration<double>(std::chrono::steady_clock::now() - t0).count();
         std::fprintf(stderr, "patsim: %s run time %.1f s (reading %.1f s)\n", opt.mode.c_str(), total, load_s);
         return status;

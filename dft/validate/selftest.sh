@@ -11,7 +11,7 @@ liberty=()
 for lib in "$@"; do liberty+=(--liberty "$lib"); done
 
 rm -rf "$out"
-mkdir -p "$out/atpg" "$out/planted" "$out/good" "$out/flipped" "$out/injected"
+mkdir -p "$out/atpg" "$out/planted" "$out/good" "$out/flipped" "$out/injected" "$out/relabelled"
 failures=0
 expect() {
     if [ "$1" = yes ]; then
@@ -28,7 +28,7 @@ expect() {
 run_atpg() {
     "$atpg" --netlist $case/atpg_case.v --chains $case/chains.txt --stil-name atpg_case.stil "${liberty[@]}" \
         --constant test_mode=1 --constant rst_n=1 --constant func_clk=0 --reset rst_n --scan-enable scan_en \
-        --threads 1 --seed 1 --target 0 --outside-target 0 --output "$@"
+        --threads 1 --seed 1 --target 0 --output "$@"
 }
 run_atpg "$out/atpg" > "$out/atpg.log" 2>&1 || { echo "SELFTEST FAILED: ATPG run"; exit 1; }
 run_atpg "$out/planted" --plant-error --plant-cell sg13g2_and2_1 > "$out/planted.log" 2>&1 ||
@@ -75,6 +75,22 @@ while read -r instance pin stuck class pattern rest; do
 done < "$out/injected/planted_claims.txt"
 expect "$([ $status -eq 1 ] && [ -s "$out/injected/planted_claims.txt" ] && [ $found = yes ] && echo yes)" \
     "the planted error's claims fail the injection"
+
+# implied clock faults from registers all at 0 and all at 1: the ATPG's pass, and a tied fault
+# relabelled as an implied clock fault changes nothing, so it must fail
+validate starts --stil "$out/atpg/atpg_case.stil" --faults "$out/atpg/faults.txt" --out "$out/good" \
+    > "$out/good/starts.log" 2>&1
+status=$?
+expect "$([ $status -eq 0 ] && grep -q '^PATTERNS STARTS PASS' "$out/good/clock_starts.txt" && echo yes)" \
+    "the implied clock faults fail the chain test from either power-up value"
+awk '!/^#/ && $4 == "TI" && !done { $4 = "DI"; $7 = "chain_test:clock"; done = 1; print > "/dev/stderr" } { print }' \
+    "$out/atpg/faults.txt" > "$out/relabelled/faults.txt" 2> "$out/relabelled/relabelled.txt"
+validate starts --stil "$out/atpg/atpg_case.stil" --faults "$out/relabelled/faults.txt" --out "$out/relabelled" \
+    > "$out/relabelled/starts.log" 2>&1
+status=$?
+read -r instance pin stuck rest < "$out/relabelled/relabelled.txt"
+expect "$([ $status -eq 1 ] && grep -q "^$instance $pin $stuck DI chain_test:clock .*DEVIATION" "$out/relabelled/clock_starts.txt" &&
+    echo yes)" "a tied fault relabelled as an implied clock fault ($instance $pin stuck-at-$stuck) fails the start check"
 
 if [ $failures -ne 0 ]; then
     echo "PATTERNS SELFTEST FAIL ($failures)"

@@ -243,6 +243,43 @@ void Sim::reset() {
     }
 }
 
+void Sim::start_states(uint64_t lanes, int value) {
+    const auto &insts = d_.netlist.instances;
+    Val vars[64];
+    for (size_t i = 0; i < insts.size(); i++) {
+        const CellType &t = *insts[i].type;
+        int off = d_.state_offset[i];
+        if (off < 0 || (t.kind != CellType::FLOP && t.kind != CellType::LEVEL)) continue;
+        for (size_t s = 0; s < t.states.size(); s++) {
+            bool inverse = s == 1 && t.states.size() == 2;
+            state_[off + s] = v_select(state_[off + s], (value != inverse) ? val_1() : val_0(), lanes);
+        }
+    }
+    for (size_t i = 0; i < insts.size(); i++) {
+        const Instance &in = insts[i];
+        const CellType &t = *in.type;
+        if (d_.state_offset[i] < 0 || (t.kind != CellType::FLOP && t.kind != CellType::LEVEL)) continue;
+        read_inputs(i, vars);
+        for (size_t o = 0; o < in.outputs.size(); o++)
+            if (in.outputs[o] >= 0) write(in.outputs[o], evaluate(t.output_functions[o], vars));
+    }
+
+    // Nothing has clocked a register or a clock gate's latch since power-up, so each takes its clock's
+    // present level as the last
+    for (size_t i = 0; i < insts.size(); i++)
+        if (insts[i].type->kind == CellType::LEVEL && insts[i].type->gate_clock >= 0) {
+            read_inputs(i, vars);
+            last_clock_[i] = v_select(last_clock_[i], vars[insts[i].type->gate_clock], lanes);
+        }
+    propagate();
+    for (int f : d_.flops) {
+        read_inputs(f, vars);
+        last_clock_[f] = v_select(last_clock_[f], evaluate(insts[f].type->clocked_on, vars), lanes);
+    }
+    for (int f : pending_) pending_mark_[f] = 0;
+    pending_.clear();
+}
+
 void Sim::write(int net, Val v) {
     v = apply_net_force(net, v);
     if (v == net_[net]) return;
@@ -518,25 +555,29 @@ void Sim::update_flops() {
     }
 }
 
+void Sim::propagate() {
+    while (queue_min_ <= d_.levels) {
+        auto &bucket = queue_[queue_min_];
+        if (bucket.empty()) {
+            queue_min_++;
+            continue;
+        }
+        for (size_t k = 0; k < bucket.size(); k++) {
+            int i = bucket[k];
+            queued_[i] = 0;
+            if (d_.netlist.instances[i].type->kind == CellType::LEVEL)
+                eval_level(i);
+            else
+                eval_comb(i);
+        }
+        bucket.clear();
+    }
+}
+
 void Sim::settle() {
     for (int round = 0;; round++) {
         if (round > 10000) throw Error("simulation does not settle (oscillation)");
-        while (queue_min_ <= d_.levels) {
-            auto &bucket = queue_[queue_min_];
-            if (bucket.empty()) {
-                queue_min_++;
-                continue;
-            }
-            for (size_t k = 0; k < bucket.size(); k++) {
-                int i = bucket[k];
-                queued_[i] = 0;
-                if (d_.netlist.instances[i].type->kind == CellType::LEVEL)
-                    eval_level(i);
-                else
-                    eval_comb(i);
-            }
-            bucket.clear();
-        }
+        propagate();
         if (pending_.empty()) return;
         update_flops();
     }

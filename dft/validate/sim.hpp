@@ -52,6 +52,7 @@ public:
     void force_net(int net, uint64_t lanes, int value);
     void force_pin(int inst, int input, uint64_t lanes, int value);
     void reset();
+    void start_states(uint64_t lanes, int value);  // power-up value of every register and latch in these lanes
     void drive(int net, Val value);          // a primary input
     void settle();
     Val observe(int net);                    // pulls a lazy net
@@ -88,6 +89,7 @@ private:
     void eval_comb(int inst);
     void eval_level(int inst);
     void update_flops();
+    void propagate();
     Val sample(int inst, const Function &f, uint64_t lanes, Val *vars);
 };
 
