@@ -9,6 +9,7 @@
     "rtl/lib/rtr_test_mux.sv",
     "rtl/lib/rtr_reset_sync.sv",
     "rtl/lib/rtr_scan_tie.sv",
+    "rtl/lib/rtr_fold_bit.sv",
     "rtl/lib/rtr_sched_ram.sv",
     "rtl/lib/rtr_hist_ram.sv",
     "rtl/evt_fifo.sv",
@@ -32,6 +33,7 @@
     "rtl/spi_slave.sv",
     "rtl/reg_file.sv",
     "rtl/spi_regs.sv",
+    "rtl/mem_bist.sv",
     "rtl/result_tx.sv",
     "rtl/rtr_core.sv",
     "rtl/owyhee_rtr.sv"
@@ -95,18 +97,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke",
+      "+test=mbist_faults,smoke",
       "+test=workload",
       "+test=search_run42",
       "+test=search_window_all",
       "+test=search_buffer,marker_pairs",
       "+test=low_rate_dark",
-      "+test=demap_fast",
+      "+test=demap_fast,mbist",
       "+test=sweep",
       "+test=evt_reset",
       "+test=core_reset",
       "+test=spi_cases,test_clocks",
-      "+test=timeline_slip"
+      "+test=timeline_slip,mbist_full"
     ]
   },
   "spec": "doc/interface.rst",

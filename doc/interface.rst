@@ -713,9 +713,14 @@ takes 20,485 core cycles, 204.85 us at 100 MHz.
 Start and the core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A start is accepted when no run is in progress and ``CTRL`` bits 4:0
-(``intake_enable``, ``acq_enable``, ``range_enable``, ``loop_enable`` and
-``result_enable``) are all 0. An accepted start clears ``done``, ``fail``,
+The controller sees a start one core cycle after the register file
+applies it, and decides there. The start is accepted when no run is in
+progress in that cycle and ``CTRL`` bits 4:0 (``intake_enable``,
+``acq_enable``, ``range_enable``, ``loop_enable`` and ``result_enable``)
+are all 0. A start that the register file applies in the last cycle of a
+run, the cycle before ``done`` reads 1, is therefore accepted, and the
+shortest spacing of two accepted starts is 20,484 core cycles. An
+accepted start clears ``done``, ``fail``,
 ``rejected``, the macro flags and ``MBIST_FAIL``, and sets ``running``. A
 start that is not accepted, a second start during a run included, changes
 nothing but ``rejected``, which it sets; the run in progress goes on.
@@ -880,6 +885,25 @@ test_clocks            capture with the four scan clocks in phase, marker
                        it, run after spi_cases in the same simulation
                        (``+test=spi_cases,test_clocks``)
 timeline_slip          ``evt_clk`` stopped and restarted without a reset
+mbist                  a clean memory test with an event offered every
+                       cycle, ``FIGURE mbist_cycles``, starts refused by
+                       each ``CTRL`` enable, during a run and two cycles
+                       before ``done``, a start 20,484 cycles after the
+                       last accepted one, a core soft reset during a run,
+                       consistent status reads, ``rst_n`` during a run, and
+                       a marker ranged afterwards with no other reset
+                       (``+test=demap_fast,mbist``)
+mbist_faults           thirteen faults planted in the bench's SRAM models,
+                       one at a time over all six macros (stuck cells,
+                       coupling, decoder aliases on each port, stuck
+                       address, data, enable and write enable pins on a
+                       bank and a half), each checked against the
+                       reference at its first failure
+                       (``+test=mbist_faults,smoke``)
+mbist_full             failing runs to their end, with a core soft reset
+                       and ``evt_soft_reset`` during one, a failure at the
+                       last read, and no macro accessed while ``scan_en``
+                       is high (``+test=timeline_slip,mbist_full``)
 =====================  ====================================================
 
 The reference model ``rtr_model_pkg`` gives the expected values from the
@@ -910,6 +934,9 @@ Model item                        Predicts
 ``marker_packet``
 ``loop_correct``                  the phase and rate after one error
 ``loop_phase_bound`` and others   bounds with the loop on
+``rtr_mbist_model``               ``MBIST_STATUS``, ``MBIST_FAIL`` and the
+                                  first failing operation of a run with a
+                                  planted fault
 ================================  ===========================================
 
 The workload run reads ``LAST_SEARCH_CYCLES`` all through its traffic

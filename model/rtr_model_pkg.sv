@@ -796,4 +796,325 @@ package rtr_model_pkg;
     return {1'b1, 7'(address)};
   endfunction
 
+  // Memory test
+  localparam int ADDR_MBIST_CTRL = 'h0B;
+  localparam int ADDR_MBIST_STATUS = 'h63;
+  localparam int ADDR_MBIST_FAIL = 'h64;
+  localparam int MBIST_RUNNING = 0;
+  localparam int MBIST_DONE = 1;
+  localparam int MBIST_FAILED = 2;
+  localparam int MBIST_REJECTED = 3;
+  localparam int MBIST_MACRO_FLAGS = 8;
+  localparam int MBIST_MACROS = 6;
+  localparam int MBIST_WORDS = 1024;
+  localparam int MBIST_BACKGROUND_OPERATIONS = 10240;
+  localparam int MBIST_OPERATIONS = 20480;
+  localparam int MBIST_RUN_CYCLES = 20485;
+
+  typedef enum int {
+    MEMORY_FAULT_NONE,
+    MEMORY_STUCK_CELL,
+    MEMORY_COUPLING,
+    MEMORY_ALIAS,
+    MEMORY_STUCK_PIN
+  } memory_fault_kind_t;
+
+  typedef enum int {
+    MACRO_PIN_ADDR,
+    MACRO_PIN_DIN,
+    MACRO_PIN_MEN,
+    MACRO_PIN_WEN,
+    MACRO_PIN_REN
+  } macro_pin_t;
+
+  // One fault in one macro, acting from a given operation of the run (0
+  // for a fault present before the start). Port 0 is port A, 1 port B.
+  typedef struct {
+    memory_fault_kind_t kind;
+    int                 macro;
+    int                 port;
+    int                 address;
+    int                 bit_index;
+    bit                 value;
+    int                 aggressor_address;
+    int                 aggressor_bit;
+    bit                 rising;
+    int                 target;
+    macro_pin_t         pin;
+    int                 pin_index;
+    int                 first_operation;
+  } memory_fault_t;
+
+  localparam memory_fault_t NO_MEMORY_FAULT = '{kind: MEMORY_FAULT_NONE, pin: MACRO_PIN_ADDR, default: 0};
+
+  function automatic int macro_width(int macro);
+    return (macro < 4) ? 64 : 32;
+  endfunction
+
+  // Operation n of a run: March C- elements with solid, then checkerboard
+  typedef struct {
+    bit background;
+    int element;
+    int address;
+    bit write;
+    bit value;
+  } march_operation_t;
+
+  function automatic march_operation_t march_operation(int n);
+    march_operation_t operation;
+    int step;
+    int index;
+    operation.background = n >= MBIST_BACKGROUND_OPERATIONS;
+    step = n % MBIST_BACKGROUND_OPERATIONS;
+    if (step < MBIST_WORDS) begin
+      operation.element = 0;
+      index = step;
+      operation.write = 1;
+    end else if (step < 9 * MBIST_WORDS) begin
+      operation.element = 1 + (step - MBIST_WORDS) / (2 * MBIST_WORDS);
+      index = ((step - MBIST_WORDS) % (2 * MBIST_WORDS)) / 2;
+      operation.write = step % 2 == 1;
+    end else begin
+      operation.element = 5;
+      index = step - 9 * MBIST_WORDS;
+      operation.write = 0;
+    end
+    operation.address = (operation.element == 3 || operation.element == 4) ? MBIST_WORDS - 1 - index : index;
+
+    // Reads of elements 1 to 4 expect the value that the element before wrote
+    case (operation.element)
+      1: operation.value = operation.write;
+      2: operation.value = !operation.write;
+      3: operation.value = operation.write;
+      4: operation.value = !operation.write;
+      default: operation.value = 0;
+    endcase
+    return operation;
+  endfunction
+
+  function automatic bit march_bit(march_operation_t operation);
+    return operation.value ^ (operation.background & (operation.address[0] ^ operation.address[2]));
+  endfunction
+
+  // MBIST_FAIL from its fields
+  function automatic logic [22:0] mbist_record(bit background, int element, int macro, int bit_index, int address);
+    return {background, 3'(element), 3'(macro), 6'(bit_index), 10'(address)};
+  endfunction
+
+  // The memory test on six model arrays, one of which may hold a fault.
+  // Every array word carries a mask of the bits that the bench knows, so a
+  // read of contents that no one has written makes the prediction
+  // undecided instead of guessed.
+  class rtr_mbist_model;
+    logic [63:0] memory[MBIST_MACROS][MBIST_WORDS];
+    logic [63:0] known[MBIST_MACROS][MBIST_WORDS];
+    logic [63:0] read_word[MBIST_MACROS];
+    logic [63:0] read_known[MBIST_MACROS];
+    memory_fault_t fault;
+
+    bit undecided;
+    int undecided_operation;
+    int first_failure[MBIST_MACROS];
+    int record_operation;
+    logic [22:0] record;
+
+    function new();
+      fault = NO_MEMORY_FAULT;
+      for (int m = 0; m < MBIST_MACROS; m++)
+        forget(m);
+    endfunction
+
+    function void forget(int macro);
+      for (int a = 0; a < MBIST_WORDS; a++)
+        known[macro][a] = '0;
+      read_known[macro] = '0;
+    endfunction
+
+    // Contents written by the function, such as a histogram clear
+    function void fill(int macro, logic [63:0] value);
+      for (int a = 0; a < MBIST_WORDS; a++) begin
+        memory[macro][a] = value;
+        known[macro][a] = '1;
+      end
+    endfunction
+
+    function bit acts(int macro, int operation);
+      return fault.kind != MEMORY_FAULT_NONE && fault.macro == macro && operation >= fault.first_operation;
+    endfunction
+
+    // Pins of one port after a stuck pin, and the row after an alias
+    function void pins(int macro, int port, int operation, inout bit enable, inout bit write, inout bit read,
+                       inout int row, inout logic [63:0] data);
+      if (!acts(macro, operation) || fault.port != port)
+        return;
+      if (fault.kind == MEMORY_STUCK_PIN)
+        case (fault.pin)
+          MACRO_PIN_ADDR: row[fault.pin_index] = fault.value;
+          MACRO_PIN_DIN: data[fault.pin_index] = fault.value;
+          MACRO_PIN_MEN: enable = fault.value;
+          MACRO_PIN_WEN: write = fault.value;
+          MACRO_PIN_REN: read = fault.value;
+        endcase
+      if (fault.kind == MEMORY_ALIAS && row == fault.address)
+        row = fault.target;
+    endfunction
+
+    function void view(int macro, int operation, int row, inout logic [63:0] word, inout logic [63:0] mask);
+      if (acts(macro, operation) && fault.kind == MEMORY_STUCK_CELL && row == fault.address) begin
+        word[fault.bit_index] = fault.value;
+        mask[fault.bit_index] = 1'b1;
+      end
+    endfunction
+
+    // One port's access in one cycle. Reads see the contents from before
+    // the cycle, so a write is handed back to be made after both ports.
+    function bit port_access(int macro, int port, int operation, bit enable, bit write, bit read, int row,
+                             logic [63:0] data, logic [63:0] bit_mask, output int write_row,
+                             output logic [63:0] write_word, output logic [63:0] write_mask);
+      logic [63:0] word;
+      logic [63:0] mask;
+      pins(macro, port, operation, enable, write, read, row, data);
+      write_row = row;
+      write_word = '0;
+      write_mask = '0;
+      if (!enable || !(write || read))
+        return 0;
+      word = memory[macro][row];
+      mask = known[macro][row];
+      view(macro, operation, row, word, mask);
+      if (write) begin
+        word = (word & ~bit_mask) | (data & bit_mask);
+        mask = mask | bit_mask;
+        view(macro, operation, row, word, mask);
+        write_word = word;
+        write_mask = mask;
+      end
+      if (read && port == 0) begin
+        read_word[macro] = word;
+        read_known[macro] = mask;
+      end
+      return write;
+    endfunction
+
+    // A write, with the victim of a coupling fault. Where the aggressor's
+    // old value is unknown, so is whether the victim was forced.
+    function void store(int macro, int operation, int row, logic [63:0] word, logic [63:0] mask);
+      if (acts(macro, operation) && fault.kind == MEMORY_COUPLING && row == fault.aggressor_address) begin
+        bit old_bit;
+        bit old_known;
+        old_bit = memory[macro][row][fault.aggressor_bit];
+        old_known = known[macro][row][fault.aggressor_bit];
+        if (word[fault.aggressor_bit] == fault.rising && (!old_known || old_bit != fault.rising)) begin
+          if (fault.address == row) begin
+            mask[fault.bit_index] = old_known || (mask[fault.bit_index] && word[fault.bit_index] == fault.value);
+            word[fault.bit_index] = fault.value;
+          end else begin
+            known[macro][fault.address][fault.bit_index] = old_known
+                || (known[macro][fault.address][fault.bit_index]
+                    && memory[macro][fault.address][fault.bit_index] == fault.value);
+            memory[macro][fault.address][fault.bit_index] = fault.value;
+          end
+        end
+      end
+      memory[macro][row] = word;
+      known[macro][row] = mask;
+    endfunction
+
+    // One operation at one macro's pins, as the collar drives them: a
+    // schedule bank reads and writes through its one port, a histogram half
+    // is written through port B and read through port A. A read drives the
+    // complement of the expected word onto the data pins.
+    function void operate(int macro, int n, march_operation_t operation);
+      logic [63:0] value;
+      bit wrote[2];
+      int rows[2];
+      logic [63:0] words[2];
+      logic [63:0] masks[2];
+      value = {64{march_bit(operation)}};
+      wrote[1] = 0;
+      if (macro < 4) begin
+        if (operation.write)
+          wrote[0] = port_access(macro, 0, n, 1, 1, 0, operation.address, value, '1, rows[0], words[0], masks[0]);
+        else
+          wrote[0] = port_access(macro, 0, n, 1, 0, 1, operation.address, ~value, '1, rows[0], words[0], masks[0]);
+      end else begin
+        wrote[0] = port_access(macro, 0, n, !operation.write, 0, !operation.write, operation.address, '0, '0, rows[0],
+                               words[0], masks[0]);
+        wrote[1] = port_access(macro, 1, n, operation.write, operation.write, 0, operation.address,
+                               operation.write ? value : ~value, '1, rows[1], words[1], masks[1]);
+      end
+      for (int p = 0; p < 2; p++)
+        if (wrote[p])
+          store(macro, n, rows[p], words[p], masks[p]);
+    endfunction
+
+    // Compare of a read: returns the lowest failing bit, or -1
+    function int compare(int macro, int n, march_operation_t operation);
+      logic [63:0] width_mask;
+      logic [63:0] difference;
+      logic [63:0] unknown;
+      int lowest;
+      width_mask = (macro < 4) ? '1 : 64'h0000_0000_FFFF_FFFF;
+      difference = (read_word[macro] ^ {64{march_bit(operation)}}) & read_known[macro] & width_mask;
+      unknown = ~read_known[macro] & width_mask;
+      lowest = -1;
+      for (int j = 63; j >= 0; j--)
+        if (difference[j])
+          lowest = j;
+      if (unknown != 0 && (lowest < 0 || (unknown & ((64'd1 << lowest) - 1)) != 0)) begin
+        if (!undecided)
+          undecided_operation = n;
+        undecided = 1;
+      end
+      return lowest;
+    endfunction
+
+    // Runs the test from the current contents
+    function void run();
+      undecided = 0;
+      undecided_operation = -1;
+      record_operation = -1;
+      record = '0;
+      for (int m = 0; m < MBIST_MACROS; m++)
+        first_failure[m] = -1;
+      for (int n = 0; n < MBIST_OPERATIONS; n++) begin
+        march_operation_t operation;
+        operation = march_operation(n);
+        for (int m = 0; m < MBIST_MACROS; m++) begin
+          operate(m, n, operation);
+          if (!operation.write) begin
+            int lowest;
+            lowest = compare(m, n, operation);
+            if (lowest >= 0 && first_failure[m] < 0)
+              first_failure[m] = n;
+            if (lowest >= 0 && record_operation < 0) begin
+              record_operation = n;
+              record = mbist_record(operation.background, operation.element, m, lowest, operation.address);
+            end
+          end
+        end
+      end
+    endfunction
+
+    // Macro flags once the compares up to operation n are in
+    function logic [5:0] flags_after(int n);
+      logic [5:0] flags;
+      flags = '0;
+      for (int m = 0; m < MBIST_MACROS; m++)
+        flags[m] = first_failure[m] >= 0 && first_failure[m] <= n;
+      return flags;
+    endfunction
+
+    // MBIST_STATUS after done
+    function logic [15:0] final_status(bit rejected);
+      logic [15:0] status;
+      status = '0;
+      status[MBIST_DONE] = 1;
+      status[MBIST_FAILED] = record_operation >= 0;
+      status[MBIST_REJECTED] = rejected;
+      status[MBIST_MACRO_FLAGS +: MBIST_MACROS] = flags_after(MBIST_OPERATIONS);
+      return status;
+    endfunction
+  endclass
+
 endpackage

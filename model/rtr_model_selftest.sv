@@ -245,6 +245,89 @@ module rtr_model_selftest;
     check("write frame", spi_write_frame(ADDR_FRAME_SYMBOLS, 16'h1234), 24'h05_1234);
     check("read command", spi_read_command(ADDR_FLAGS), 8'h83);
 
+    // Memory test: the worked cases of the memory test review
+    begin
+      rtr_mbist_model memories;
+      memory_fault_t fault;
+
+      memories = new;
+      memories.run();
+      check("clean run undecided", memories.undecided, 0);
+      check("clean run status", memories.final_status(0), 16'h0002);
+      check("clean run bank word 1", memories.memory[1][1][63:0], 64'hFFFF_FFFF_FFFF_FFFF);
+      check("clean run bank word 5", memories.memory[1][5][63:0], 64'd0);
+
+      fault = NO_MEMORY_FAULT;
+      fault.kind = MEMORY_STUCK_PIN;
+      fault.macro = 2;
+      fault.pin = MACRO_PIN_ADDR;
+      fault.pin_index = 3;
+      for (int value = 0; value < 2; value++) begin
+        fault.value = value;
+        memories = new;
+        memories.fault = fault;
+        memories.run();
+        check("bank 2 address pin 3 low word", memories.record[15:0], 16'h0008);
+        check("bank 2 address pin 3 high word", memories.record[22:16], 16'h000A);
+        check("bank 2 address pin 3 status", memories.final_status(0), 16'h0406);
+      end
+
+      // Writes to 0x111 land in 0x011, whose cell the clear left at 0
+      fault = NO_MEMORY_FAULT;
+      fault.kind = MEMORY_ALIAS;
+      fault.macro = 4;
+      fault.port = 1;
+      fault.address = 'h111;
+      fault.target = 'h011;
+      memories = new;
+      memories.fill(4, '0);
+      memories.fault = fault;
+      memories.run();
+      check("port B alias undecided", memories.undecided, 0);
+      check("port B alias low word", memories.record[15:0], 16'h0111);
+      check("port B alias high word", memories.record[22:16], 16'h0014);
+      check("port B alias status", memories.final_status(0), 16'h1006);
+      memories = new;
+      memories.fill(4, 64'h1);
+      memories.fault = fault;
+      memories.run();
+      check("port B alias with a 1 high word", memories.record[22:16], 16'h000C);
+
+      fault.port = 0;
+      memories = new;
+      memories.fault = fault;
+      memories.run();
+      check("port A alias to 0x011 low word", memories.record[15:0], 16'h0111);
+      check("port A alias to 0x011 high word", memories.record[22:16], 16'h000C);
+      fault.address = 'h011;
+      fault.target = 'h111;
+      memories = new;
+      memories.fault = fault;
+      memories.run();
+      check("port A alias to 0x111 low word", memories.record[15:0], 16'h0011);
+      check("port A alias to 0x111 high word", memories.record[22:16], 16'h001C);
+
+      // A write enable stuck on turns each read into a write of its complement
+      fault = NO_MEMORY_FAULT;
+      fault.kind = MEMORY_STUCK_PIN;
+      fault.macro = 2;
+      fault.pin = MACRO_PIN_WEN;
+      fault.value = 1;
+      memories = new;
+      memories.fault = fault;
+      memories.run();
+      check("bank 2 write enable low word", memories.record[15:0], 16'h0000);
+      check("bank 2 write enable high word", memories.record[22:16], 16'h000A);
+
+      // A read of a word that nothing wrote is undecided
+      fault.pin = MACRO_PIN_MEN;
+      fault.value = 0;
+      memories = new;
+      memories.fault = fault;
+      memories.run();
+      check("enable off from the start undecided", memories.undecided, 1);
+    end
+
     if (failures == 0)
       $display("BENCH PASS");
     else

@@ -24,7 +24,12 @@ module range_hist
   output logic [BIN_W-1:0]     range_peak_bin,
   output logic [15:0]          range_peak_count,
   output logic [11:0]          range_mean_residual,
-  output logic [EPOCH_W-1:0]   range_value
+  output logic [EPOCH_W-1:0]   range_value,
+  input  logic                 bist_clk,
+  input  logic                 bist_rst_n,
+  input  mbist_op_t            bist,
+  output logic [1:0]           bist_fail,
+  output logic [1:0][5:0]      bist_fail_bit
 );
 
   localparam logic [9:0] COUNT_FULL = 10'h3FF;
@@ -238,14 +243,20 @@ module range_hist
     assign write_data[h] = write_value;
 
     rtr_hist_ram u_ram (
-      .clk       (clk),
-      .test_mode (test_mode),
-      .read      (read[h]),
-      .read_addr (read_addr[h]),
-      .read_data (read_data[h]),
-      .write     (write[h]),
-      .write_addr(write_addr[h]),
-      .write_data(write_data[h])
+      .clk          (clk),
+      .test_mode    (test_mode),
+      .scan_en      (scan_en),
+      .read         (read[h]),
+      .read_addr    (read_addr[h]),
+      .read_data    (read_data[h]),
+      .write        (write[h]),
+      .write_addr   (write_addr[h]),
+      .write_data   (write_data[h]),
+      .bist_clk     (bist_clk),
+      .bist_rst_n   (bist_rst_n),
+      .bist         (bist),
+      .bist_fail    (bist_fail[h]),
+      .bist_fail_bit(bist_fail_bit[h])
     );
 
     // Register at the macro's pins

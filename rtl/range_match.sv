@@ -35,7 +35,12 @@ module range_match
   output logic [15:0]                search_stalls,
   output logic [15:0]                markers_dropped,
   output logic                       hist_cleared,
-  output logic [15:0]                last_search_cycles
+  output logic [15:0]                last_search_cycles,
+  input  logic                       bist_clk,
+  input  logic                       bist_rst_n,
+  input  mbist_op_t                  bist,
+  output logic [1:0]                 bist_fail,
+  output logic [1:0][5:0]            bist_fail_bit
 );
 
   // Five reads are in flight between issue and the group FIFO, four in the
@@ -378,7 +383,12 @@ module range_match
     .range_peak_bin     (range_peak_bin),
     .range_peak_count   (range_peak_count),
     .range_mean_residual(range_mean_residual),
-    .range_value        (range_value)
+    .range_value        (range_value),
+    .bist_clk           (bist_clk),
+    .bist_rst_n         (bist_rst_n),
+    .bist               (bist),
+    .bist_fail          (bist_fail),
+    .bist_fail_bit      (bist_fail_bit)
   );
 
 endmodule

@@ -23,7 +23,9 @@ module reg_file
   output rtr_config_t cfg,
   output logic        nco_load,
   output logic        core_soft_reset,
-  output logic        evt_soft_reset
+  output logic        evt_soft_reset,
+  output logic        mbist_start,
+  input  logic        mbist_busy
 );
 
   localparam logic [15:0] CHIP_ID = 16'h5254;
@@ -32,6 +34,7 @@ module reg_file
   localparam logic [6:0] ADDR_CTRL = 7'h01;
   localparam logic [6:0] ADDR_COMMAND = 7'h02;
   localparam logic [6:0] ADDR_FLAGS = 7'h03;
+  localparam logic [6:0] ADDR_MBIST_CTRL = 7'h0B;
 
   // Settings map: bits kept and reset value of each word, 0x00 to 0x3F
   function automatic logic [15:0] setting_mask(int address);
@@ -181,10 +184,10 @@ module reg_file
     cfg.far_period = {setting['h32], setting['h31], setting['h30]};
   end
 
-  // Soft resets and the NCO load
+  // Soft resets, the NCO load and the memory test start
   // Both soft resets stay low in test modes, where the reset synchronisers
   // pass their inputs straight through and a scan register must not reach
-  // a reset.
+  // a reset. A memory test run holds the core reset like a soft reset.
   logic       command;
   logic [4:0] hold_count;
   logic [4:0] hold_count_next;
@@ -205,10 +208,12 @@ module reg_file
       hold_count <= '0;
       core_hold <= 1'b0;
       nco_load <= 1'b0;
+      mbist_start <= 1'b0;
     end else begin
       hold_count <= hold_count_next;
-      core_hold <= hold_count_next != 5'd0;
+      core_hold <= hold_count_next != 5'd0 || mbist_busy;
       nco_load <= command && access_data[1] && !access_data[0];
+      mbist_start <= write && access_address == ADDR_MBIST_CTRL && access_data[0];
     end
   end
 
@@ -259,6 +264,14 @@ module reg_file
       7'h4B: read_value = 16'(status.sweep_base);
       7'h4C: read_value = status.offset_count;
       7'h4D: read_value = status.packets_dropped;
+      7'h63: read_value = {2'd0, status.mbist.macro_fail, 4'd0, status.mbist.rejected,
+                           status.mbist.fail, status.mbist.done, status.mbist.running};
+      7'h64: begin
+        {wide_upper, read_value} = 60'({status.mbist.background, status.mbist.element,
+                                        status.mbist.macro, status.mbist.fail_bit,
+                                        status.mbist.address});
+        wide_low = 1'b1;
+      end
       7'h50: begin
         {wide_upper, read_value} = 60'(status.nco_rate);
         wide_low = 1'b1;
@@ -279,7 +292,7 @@ module reg_file
         {wide_upper, read_value} = 60'(status.first_tick);
         wide_low = 1'b1;
       end
-      7'h51, 7'h55, 7'h59, 7'h5D, 7'h61: read_value = snapshot[15:0];
+      7'h51, 7'h55, 7'h59, 7'h5D, 7'h61, 7'h65: read_value = snapshot[15:0];
       7'h52, 7'h56, 7'h5A, 7'h5E, 7'h62: read_value = snapshot[31:16];
       7'h57: read_value = 16'(snapshot[43:32]);
       default: read_value = setting[access_address[5:0]] & {16{~access_address[6]}};

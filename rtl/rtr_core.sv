@@ -122,6 +122,29 @@ module rtr_core
   logic                 offset_valid;
   logic [COARSE_W-1:0]  offset_value;
 
+  // Memory test
+  logic                           mbist_start;
+  logic                           mbist_busy;
+  logic                           bist_clk;
+  mbist_op_t                      bist_op;
+  logic [MBIST_MACROS-1:0]        bist_fail;
+  logic [MBIST_MACROS-1:0][5:0]   bist_fail_bit;
+
+  mem_bist u_mem_bist (
+    .clk             (clk_core[0]),
+    .rst_n           (regs_rst_n),
+    .scan_en         (scan_en),
+    .start           (mbist_start),
+    .receiver_enabled(cfg.intake_enable | cfg.acq_enable | cfg.range_enable
+                      | cfg.loop_enable | cfg.result_enable),
+    .bist_clk        (bist_clk),
+    .op              (bist_op),
+    .macro_fail      (bist_fail),
+    .macro_fail_bit  (bist_fail_bit),
+    .busy            (mbist_busy),
+    .status          (status.mbist)
+  );
+
   // Scan chain ends, stitched by the flow
   logic [7:0] scan_out;
 
@@ -178,7 +201,12 @@ module rtr_core
     .data_written      (sched_data_written),
     .head              (sched_head),
     .count             (sched_count),
-    .overflows         (status.sched_overflows)
+    .overflows         (status.sched_overflows),
+    .bist_clk          (bist_clk),
+    .bist_rst_n        (regs_rst_n),
+    .bist              (bist_op),
+    .bist_fail         (bist_fail[3:0]),
+    .bist_fail_bit     (bist_fail_bit[3:0])
   );
 
   slot_demap u_slot_demap (
@@ -292,7 +320,12 @@ module rtr_core
     .search_stalls     (status.search_stalls),
     .markers_dropped   (status.markers_dropped),
     .hist_cleared      (status.hist_cleared),
-    .last_search_cycles(status.last_search_cycles)
+    .last_search_cycles(status.last_search_cycles),
+    .bist_clk          (bist_clk),
+    .bist_rst_n        (regs_rst_n),
+    .bist              (bist_op),
+    .bist_fail         (bist_fail[5:4]),
+    .bist_fail_bit     (bist_fail_bit[5:4])
   );
 
   offset_est u_offset_est (
@@ -327,7 +360,9 @@ module rtr_core
     .cfg               (cfg),
     .nco_load          (nco_load),
     .core_soft_reset   (core_soft_reset),
-    .evt_soft_reset    (evt_soft_reset)
+    .evt_soft_reset    (evt_soft_reset),
+    .mbist_start       (mbist_start),
+    .mbist_busy        (mbist_busy)
   );
 
   logic [15:0] result_data;

@@ -31,6 +31,35 @@ package rtr_pkg;
   // Result port
   localparam int RESULT_W = 16;
 
+  // Memory test
+  localparam int MBIST_MACROS = 6;
+  localparam int MBIST_ADDR_W = 10;
+
+  // One memory test operation, driven to every collar
+  typedef struct packed {
+    logic                    select;
+    logic                    enable;
+    logic                    write;
+    logic [MBIST_ADDR_W-1:0] address;
+    logic                    data;
+    logic                    compare;
+    logic                    expect_value;
+  } mbist_op_t;
+
+  // Memory test status and first failure
+  typedef struct packed {
+    logic                    running;
+    logic                    done;
+    logic                    fail;
+    logic                    rejected;
+    logic [MBIST_MACROS-1:0] macro_fail;
+    logic                    background;
+    logic [2:0]              element;
+    logic [2:0]              macro;
+    logic [5:0]              fail_bit;
+    logic [MBIST_ADDR_W-1:0] address;
+  } mbist_status_t;
+
   // Configuration from the register file, held stable in the core domain
   typedef struct packed {
     logic                      intake_enable;
@@ -84,6 +113,7 @@ package rtr_pkg;
     logic                      nco_running;
     logic                      nco_load_pending;
     logic [COARSE_W-1:0]       first_tick;
+    mbist_status_t             mbist;
   } rtr_status_t;
 
 endpackage

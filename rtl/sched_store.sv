@@ -22,7 +22,12 @@ module sched_store
   output logic [3:0]                 data_written,
   output logic [SCHED_INDEX_W-1:0]   head,
   output logic [SCHED_INDEX_W:0]     count,
-  output logic [15:0]                overflows
+  output logic [15:0]                overflows,
+  input  logic                       bist_clk,
+  input  logic                       bist_rst_n,
+  input  mbist_op_t                  bist,
+  output logic [3:0]                 bist_fail,
+  output logic [3:0][5:0]            bist_fail_bit
 );
 
   // Incoming marker
@@ -177,13 +182,19 @@ module sched_store
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     rtr_sched_ram u_ram (
-      .clk      (clk),
-      .test_mode(test_mode),
-      .enable   (bank_enable[b]),
-      .write    (bank_write[b]),
-      .addr     (bank_row[b]),
-      .wdata    ({4'd0, write_data}),
-      .rdata    (bank_data[b])
+      .clk          (clk),
+      .test_mode    (test_mode),
+      .scan_en      (scan_en),
+      .enable       (bank_enable[b]),
+      .write        (bank_write[b]),
+      .addr         (bank_row[b]),
+      .wdata        ({4'd0, write_data}),
+      .rdata        (bank_data[b]),
+      .bist_clk     (bist_clk),
+      .bist_rst_n   (bist_rst_n),
+      .bist         (bist),
+      .bist_fail    (bist_fail[b]),
+      .bist_fail_bit(bist_fail_bit[b])
     );
   end
 

@@ -16,7 +16,9 @@ module spi_regs
   output rtr_config_t cfg,
   output logic        nco_load,
   output logic        core_soft_reset,
-  output logic        evt_soft_reset
+  output logic        evt_soft_reset,
+  output logic        mbist_start,
+  input  logic        mbist_busy
 );
 
   // Slave reset
@@ -104,7 +106,9 @@ module spi_regs
     .cfg            (cfg),
     .nco_load       (nco_load),
     .core_soft_reset(core_soft_reset),
-    .evt_soft_reset (evt_soft_reset)
+    .evt_soft_reset (evt_soft_reset),
+    .mbist_start    (mbist_start),
+    .mbist_busy     (mbist_busy)
   );
 
 endmodule

@@ -84,3 +84,12 @@ readout is not proven to give that spacing, but each result needs a scan of
 all 1,024 bins. Clearing bit 0 of the loop's error magnitude leaves every
 register and output of the loop unchanged, because the magnitude is compared
 only with 512 and 1,024.
+
+With the memory test RTL the same three mutants survive the bench (mutants
+13, 16 and 17 of that draw), and the proofs hold again once the histogram's
+harness takes the wrappers' new ports and the fold's two kit cells
+(``tests/mutants/fold_cells.v``) and pairs each read bit's copy of the
+array output as it pairs the array output itself. The fourth survivor of
+that draw, the fold's data bit 32 of bank 0 inverted at its read
+multiplexer, acts only in the test modes, where no bench run can predict a
+result from it; the scan patterns observe that bit.

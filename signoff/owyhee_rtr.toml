@@ -51,9 +51,11 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # Schedule banks and histogram halves
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = "tb/sram_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+model = "tb/sram_models.sv"
 
 # Board drivers and design rules
 [timing]

@@ -590,6 +590,7 @@ module owyhee_tb;
   // Tests
 
   `include "tb/owyhee_tests.svh"
+  `include "tb/mbist_tests.svh"
 
   // Run selection
   // +test may name several runs, separated by commas, which then follow
@@ -612,6 +613,7 @@ module owyhee_tb;
       case (tests[i])
         "workload": watchdog_us += 800.0;
         "evt_reset", "core_reset", "timeline_slip", "sweep", "search_window_all": watchdog_us += 600.0;
+        "mbist", "mbist_faults", "mbist_full": watchdog_us += 1500.0;
         default: watchdog_us += 400.0;
       endcase
 
@@ -644,6 +646,9 @@ module owyhee_tb;
         "spi_cases": test_spi_cases();
         "timeline_slip": test_timeline_slip();
         "test_clocks": test_test_clocks();
+        "mbist": test_mbist();
+        "mbist_faults": test_mbist_faults();
+        "mbist_full": test_mbist_full();
         default: fail($sformatf("no run named %s", tests[i]));
       endcase
     finish();

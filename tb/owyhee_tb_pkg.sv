@@ -638,4 +638,104 @@ package owyhee_tb_pkg;
     endfunction
   endclass
 
+  // Memory test cases. A fault is planted before the start, or around
+  // operation plant_at of the run where that is not -1. A case that is not
+  // full stops at its first failure with rst_n.
+  typedef struct {
+    string         name;
+    memory_fault_t fault;
+    int            plant_at;
+    bit            full;
+  } mbist_case_t;
+
+  function automatic memory_fault_t stuck_cell(int macro, int address, int bit_index, bit value);
+    memory_fault_t fault;
+    fault = NO_MEMORY_FAULT;
+    fault.kind = MEMORY_STUCK_CELL;
+    fault.macro = macro;
+    fault.address = address;
+    fault.bit_index = bit_index;
+    fault.value = value;
+    return fault;
+  endfunction
+
+  function automatic memory_fault_t coupling(int macro, int aggressor_address, int aggressor_bit, bit rising,
+                                             int address, int bit_index, bit value);
+    memory_fault_t fault;
+    fault = stuck_cell(macro, address, bit_index, value);
+    fault.kind = MEMORY_COUPLING;
+    fault.aggressor_address = aggressor_address;
+    fault.aggressor_bit = aggressor_bit;
+    fault.rising = rising;
+    return fault;
+  endfunction
+
+  function automatic memory_fault_t alias_row(int macro, int port, int address, int target);
+    memory_fault_t fault;
+    fault = NO_MEMORY_FAULT;
+    fault.kind = MEMORY_ALIAS;
+    fault.macro = macro;
+    fault.port = port;
+    fault.address = address;
+    fault.target = target;
+    return fault;
+  endfunction
+
+  function automatic memory_fault_t stuck_pin(int macro, int port, macro_pin_t pin, int pin_index, bit value);
+    memory_fault_t fault;
+    fault = NO_MEMORY_FAULT;
+    fault.kind = MEMORY_STUCK_PIN;
+    fault.macro = macro;
+    fault.port = port;
+    fault.pin = pin;
+    fault.pin_index = pin_index;
+    fault.value = value;
+    return fault;
+  endfunction
+
+  function automatic mbist_case_t memory_case(string name, memory_fault_t fault, int plant_at, bit full);
+    mbist_case_t item;
+    item.name = name;
+    item.fault = fault;
+    item.plant_at = plant_at;
+    item.full = full;
+    return item;
+  endfunction
+
+  // The same fault in the terms of the bench's SRAM models
+  function automatic sram_fault_pkg::sram_fault_t model_fault(memory_fault_t fault);
+    sram_fault_pkg::sram_fault_t planted;
+    planted = sram_fault_pkg::NO_FAULT;
+    case (fault.kind)
+      MEMORY_STUCK_CELL: planted.kind = sram_fault_pkg::FAULT_STUCK_CELL;
+      MEMORY_COUPLING: planted.kind = sram_fault_pkg::FAULT_COUPLING;
+      MEMORY_ALIAS: planted.kind = sram_fault_pkg::FAULT_ALIAS;
+      MEMORY_STUCK_PIN: planted.kind = sram_fault_pkg::FAULT_STUCK_PIN;
+      default: planted.kind = sram_fault_pkg::FAULT_NONE;
+    endcase
+    case (fault.pin)
+      MACRO_PIN_DIN: planted.pin = sram_fault_pkg::PIN_DIN;
+      MACRO_PIN_MEN: planted.pin = sram_fault_pkg::PIN_MEN;
+      MACRO_PIN_WEN: planted.pin = sram_fault_pkg::PIN_WEN;
+      MACRO_PIN_REN: planted.pin = sram_fault_pkg::PIN_REN;
+      default: planted.pin = sram_fault_pkg::PIN_ADDR;
+    endcase
+    planted.macro = fault.macro;
+    planted.port = fault.port;
+    planted.address = fault.address;
+    planted.bit_index = fault.bit_index;
+    planted.value = fault.value;
+    planted.aggressor_address = fault.aggressor_address;
+    planted.aggressor_bit = fault.aggressor_bit;
+    planted.rising = fault.rising;
+    planted.target = fault.target;
+    planted.pin_index = fault.pin_index;
+    return planted;
+  endfunction
+
+  function automatic string record_text(logic [22:0] record);
+    return $sformatf("background %0d, element %0d, macro %0d, bit %0d, address 0x%03h", record[22], record[21:19],
+                     record[18:16], record[15:10], record[9:0]);
+  endfunction
+
 endpackage

@@ -13,13 +13,18 @@ module range_hist_observed
   input  logic [BIN_W-1:0]   hit_bin,
   input  logic [11:0]        hit_residual,
   input  logic               swap,
+  input  logic               bist_clk,
+  input  logic               bist_rst_n,
+  input  mbist_op_t          bist,
   output logic               readout_idle,
   output logic               cleared,
   output logic               range_valid,
   output logic [BIN_W-1:0]   range_peak_bin,
   output logic [15:0]        range_peak_count,
   output logic [11:0]        range_mean_sampled,
-  output logic [EPOCH_W-1:0] range_value
+  output logic [EPOCH_W-1:0] range_value,
+  output logic [1:0]         bist_fail,
+  output logic [1:0][5:0]    bist_fail_bit
 );
 
   logic [11:0] range_mean_residual;

@@ -54,16 +54,26 @@ equiv_proof() {
     # gold copy's, which is sound because every SRAM input is a proven pair.
     echo "delete c:*u_sram_gold c:*u_sram_gate"
     for half in 0 1; do
-      net="u_hist.g_half[$half].u_ram.array_dout"
+      net="u_hist.g_half[$half].u_ram.array_out"
       echo "select -assert-any w:${net}_gold"
       echo "connect -set ${net}_gate ${net}_gold"
+      # The read bits' own copies of the array output are paired apart
+      bit=0
+      while [ $bit -lt 32 ]; do
+        for wire in array_out u_read_mux.A0; do
+          net="u_hist.g_half[$half].u_ram.g_read[$bit].u_bit.$wire"
+          echo "select -assert-any w:${net}_gold"
+          echo "connect -set ${net}_gate ${net}_gold"
+        done
+        bit=$((bit + 1))
+      done
     done
     echo "equiv_simple -seq 2"
     echo "equiv_induct"
     echo "equiv_status -assert"
   } > "$dir/proof.ys"
   if [ "$top" = "$module" ]; then
-    grep -v 'u_sram\|array_dout' "$dir/proof.ys" > "$dir/proof.tmp" && mv "$dir/proof.tmp" "$dir/proof.ys"
+    grep -v 'u_sram\|u_hist\.g_half' "$dir/proof.ys" > "$dir/proof.tmp" && mv "$dir/proof.tmp" "$dir/proof.ys"
   fi
   yosys -q -l "$dir/proof.log" "$dir/proof.ys" > /dev/null 2>&1
   status=$?
@@ -129,7 +139,7 @@ fi
 
 if run "$hist" equiv_proof $hist range_hist range_hist_observed \
     "range_mean_residual u_hist.range_mean_residual" \
-    "$rtl/lib/rtr_hist_ram.sv $rtl/serial_divider.sv $here/range_hist_observed.sv"; then
+    "$here/fold_cells.v $rtl/lib/rtr_fold_bit.sv $rtl/lib/rtr_hist_ram.sv $rtl/serial_divider.sv $here/range_hist_observed.sv"; then
   passed=$((passed + 1))
 else
   failed=$((failed + 1))
