@@ -824,3 +824,35 @@ the layout of ``MBIST_FAIL`` are those of *Owyhee-RTR interface*,
        20,480 for both, 204.85 us with the five cycles of start and end.
        M2 adds the compare stages to the five cycles.
      - bench run mbist
+
+Each fix went into the RTL, the flow and the tests of release 1.3, with
+these outcomes (run 22 and its patterns). M1: the wrappers' fail registers
+clear on the register file's reset alone, and the bench's planted faults
+each report their macro. M2: the read word is registered after the bypass
+and compared a cycle later, and the compare path meets setup at the slow
+corner (functional setup +0.684 ns over the whole chip). M3: the ECO moves
+every fold tap onto the net of the pin that it copies, 431 of 432 end
+there, and the pattern set reaches 99.0530% test coverage with what scan
+can't observe kept in the denominator. M4: a read drives the complement of
+the expected word, and the bench's stuck write enable fails. M5: the
+controller's clock gate opens for every start. M6: the checkerboard is
+``v ^ a[0] ^ a[2]``. M7: the memory test's power (55.84 mW at the slow
+corner, 39.15 mW of it in the SRAMs) is the largest load, and static IR and
+current density are checked at 1.25 times it; the droop it causes on the
+decap is not worked out and stays open. M8 is not adopted: gating the
+enables with ``test_mode`` would hold the enable pins at 0 in every
+capture, so the fold would observe no enable logic; the enables are held
+off in shift alone, and a capture of group 0 may access a macro once. M9:
+the RTL keeps a combinational data bit, formed from the address and
+element registers, so a fault on address bit 0 or 2 can cancel in fold
+bit 0 of a checkerboard word and shows in the data bits that carry no
+address; the fault injection of every fold and collar select cell passed. M10: the datapath
+leaves reset at the later of ``done`` and the end of a soft reset. M11: the
+interface says the arrays' contents are undefined after ``rst_n`` during a
+run. M12: the integration notes give the tester the memory test's sequence.
+M13: the plan states the rule that ``make atpg`` applies.
+
+The review's case of a start in the run's last cycle was settled by the
+interface: the controller decides a start one cycle after the register
+file applies it, so a start applied in the cycle before ``done`` reads 1 is
+accepted.

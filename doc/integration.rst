@@ -402,6 +402,54 @@ The ``0x01`` in the second byte of the read's reply is the ready flag, and
 0x5254 is the chip's identifier. ``spi_csn`` goes high for at least 100 ns
 between the two frames.
 
+Memory test
+-----------
+
+The memory test runs in the functional mode (``test_mode`` and ``scan_en``
+low) with ``core_clk`` running at 100 MHz and ``rst_n`` high. ``evt_clk`` may
+run, and events offered meanwhile are held off and counted. ``CTRL`` bits
+4:0 must be 0, as they are after ``rst_n``, or the start is refused.
+
+=====  ==================================  ===============================  ==============================
+Step   Frame                               ``spi_mosi``                     ``spi_miso`` expected
+=====  ==================================  ===============================  ==============================
+1      read ``MBIST_STATUS`` (0x63)        0xE3 0x00 0x00 0x00              0x00 0x01 0x00 0x00
+2      write ``MBIST_CTRL`` (0x0B) = 1     0x0B 0x00 0x01                   0x00 0x00 0x00
+3      wait at least 205 us, or poll
+       ``MBIST_STATUS`` until bit 1 is 1
+4      read ``MBIST_STATUS``               0xE3 0x00 0x00 0x00              0x00 0x01 0x00 0x02 (pass)
+5      read ``MBIST_FAIL`` low (0x64)      0xE4 0x00 0x00 0x00              0x00 0x01 0x00 0x00 (pass)
+6      read ``MBIST_FAIL`` high (0x65)     0xE5 0x00 0x00 0x00              0x00 0x01 0x00 0x00 (pass)
+=====  ==================================  ===============================  ==============================
+
+A run takes 20,485 core cycles, 204.85 us at 100 MHz, counted from the core
+cycle in which the register file applies the write to the cycle in which
+``done`` reads 1. In the netlist simulation ``done`` rose 204.875 us after
+the rising ``spi_sclk`` edge of the write's 24th bit, so a tester that reads
+once waits at least 205 us after that edge. While the test runs,
+``MBIST_STATUS`` reads 0x0001.
+
+A failing macro sets ``fail`` (bit 2) and its flag in bits 13:8, so the
+status reads 0x0006 with bit ``8 + m`` set for each failing macro ``m``
+(0 to 3 for schedule banks 0 to 3, 4 and 5 for histogram halves 0 and 1).
+``MBIST_FAIL`` then gives the first failure: bits 9:0 of the low word are
+the address and bits 15:10 the failing bit, bits 2:0 of the high word the
+macro, bits 5:3 the March element and bit 6 the background (0 solid,
+1 checkerboard). For example, a cell of schedule bank 2 at address 677,
+bit 37, stuck at 0, reads ``MBIST_STATUS`` 0x0406, ``MBIST_FAIL`` low
+0x96A5 and high 0x0012: macro 2, address 677, bit 37, element 2 (the first
+read of 1), solid background. A cell stuck at 1 fails in element 1.
+
+The test finds stuck and transition faults of the cells, the coupling
+faults that March C- detects, address decoder faults, and stuck pins
+between each collar and its macro. It does not find data retention faults,
+faults that need another background, or faults of the macros' tied-off BIST
+ports and their internal BIST multiplexers. A macro's enable stuck at its
+active value (``A_MEN`` of every macro, ``A_REN`` of a schedule bank) is
+seen neither by the memory test nor by scan. After a run the core datapath
+restarts as after a core soft reset, so no other reset is needed before
+functional use (*Owyhee-RTR interface*, *Memory test*).
+
 Scan test
 ---------
 
@@ -411,18 +459,18 @@ chains each. Chain ``k`` shifts in on ``evt_data[k]`` and out on
 ``scan_clk[k / 2]``. Each group is spread over the whole core, so that
 every shift edge draws on every supply pad. The chain description
 ``doc/scan_chains.txt`` lists every register in shift order, and the
-lengths of release 1.1's layout (run 18) are:
+lengths of the memory test's layout (run 22) are:
 
 =====  =============  ======  ===============  =========
 Group  Clock          Chains  Chain lengths    Registers
 =====  =============  ======  ===============  =========
-0      ``scan_clk0``  0, 1    1,193 and 1,193  2,386
-1      ``scan_clk1``  2, 3    1,193 and 1,193  2,386
-2      ``scan_clk2``  4, 5    1,193 and 1,193  2,386
-3      ``scan_clk3``  6, 7    1,192 and 1,193  2,385
+0      ``scan_clk0``  0, 1    1,251 and 1,251  2,502
+1      ``scan_clk1``  2, 3    1,251 and 1,251  2,502
+2      ``scan_clk2``  4, 5    1,250 and 1,251  2,501
+3      ``scan_clk3``  6, 7    1,250 and 1,251  2,501
 =====  =============  ======  ===============  =========
 
-That is 9,543 registers, so a load or unload takes 1,193 shift cycles.
+That is 10,006 registers, so a load or unload takes 1,251 shift cycles.
 
 ==========  =============  ===========  =========  ======================================
 Mode        ``test_mode``  ``scan_en``  ``rst_n``  Constraints
@@ -456,8 +504,10 @@ after the capture pulse. The period on each side lets ``scan_en`` settle,
 since it is a constant in each mode's timing. The capture constraints time
 all four clocks in phase, which covers any single group and hold between
 the groups. In the test modes each SRAM wrapper replaces the array's output
-with its write data, so no unknown value reaches a register in capture,
-and the SRAM arrays themselves are not tested by scan. The SPI slave is
+with its data pins, with the address and enable pins folded in, so no
+unknown value reaches a register in capture. Each macro's enables are held
+off while ``scan_en`` is high, so a load accesses no array. The arrays are
+tested by the memory test, not by scan. The SPI slave is
 clocked by ``scan_clk0`` and reset by ``rst_n`` alone, and ``spi_miso``
 then changes on the rising edge.
 
@@ -489,8 +539,8 @@ the ``capture`` table the inputs change at 0 ns, the outputs are strobed at
 ==================  ===========================================================
 Procedure           Vectors
 ==================  ===========================================================
-``load_unload``     one with ``scan_en`` high and the clocks low, 1,193 shift
-                    vectors, one more with the clocks low (1,195 in all)
+``load_unload``     one with ``scan_en`` high and the clocks low, 1,251 shift
+                    vectors, one more with the clocks low (1,253 in all)
 ``capture_0`` to    inputs forced and outputs measured with ``scan_en`` low,
 ``capture_3``       then one pulse of that group's clock
 ``reset_pulse``     ``rst_n`` low for one period with every clock low, then
@@ -505,39 +555,43 @@ tester compares only the eight scan outputs in shift, and the measured
 outputs in capture. The functional clock pins stay low throughout, and
 ``test_mode`` high.
 
-On release 1.2 (run 20) the set holds 2,923 patterns: the chain test, the
-reset pattern and 2,921 capture patterns (872, 551, 943 and 555 for groups
-0 to 3). That is 3,500,024 vectors, 140.0 ms at 25 MHz. Faults are single
-stuck-at-0 and stuck-at-1 on every signal pin of every cell, pads and SRAM
-pins included:
+On the memory test's layout (run 22) the set holds 3,177 patterns: the
+chain test, the reset pattern and 3,175 capture patterns, eight of them
+loads of their own for scan enable faults. That is 3,988,386 vectors,
+159.5 ms at 25 MHz (release 1.2: 2,923 patterns, 140.0 ms). Faults are
+single stuck-at-0 and stuck-at-1 on every signal pin of every cell, pads
+and SRAM pins included:
 
 =======================  =========  ===============================================
 Class                    Faults     Examples and reasons
 =======================  =========  ===============================================
-detected                 316,136    13,350 of them by the chain test, 15,014
+detected                 340,166    13,920 of them by the chain test, 15,586
                                     by the reset pattern, the rest in capture
-detected by implication  82,566     shift clocks, the scan path, and scan enable
+detected by implication  84,637     shift clocks, the scan path, and scan enable
                                     faults that a simulation of the chain test shows
-tied                     3,863      tie cells and nets that the test holds
-blocked                  2,397      held by ``test_mode``, ``scan_en`` in capture or
+tied                     4,127      tie cells and nets that the test holds
+blocked                  2,084      held by ``test_mode``, ``scan_en`` in capture or
                                     the functional clock pins
-unused                   200        open outputs and antenna diodes
-redundant                1,127      proven by SAT on the fault's cone
-ATPG-untestable          7,226      7,210 behind the SRAMs, 16 out of reach of one
-                                    capture pulse
-undetected               33         scan enable faults that no pattern was found
+unused                   158        open outputs and antenna diodes
+redundant                1,111      proven by SAT on the fault's cone
+ATPG-untestable          448        428 ``test_mode`` buffers of the read
+                                    multiplexers, 20 out of reach of one capture
+                                    pulse
+scan can't observe       3,588      844 on the pins and cells that the memory test
+                                    drives and reads, 2,696 tied macro pins and
+                                    their tie cells, 48 clock pins and their last
+                                    buffers
+undetected               25         scan enable faults that no pattern was found
                                     for
-all                      413,548
+all                      436,344
 =======================  =========  ===============================================
 
 Test coverage, the detected faults over all but the tied, blocked, unused
-and redundant ones, is 98.2118%, and fault coverage 96.4100%. The target is
-99%. The SRAM arrays are not tested by these patterns, and since each
-wrapper hands the write data to the read side in test mode, neither are
-the macros' inputs and the cells that only feed them, which limits test
-coverage to 98.22%. Faults that only show at speed (each capture is one
-pulse at the test period) and the pads' analog parts are not tested
-either.
+and redundant ones, is 99.0530%, and fault coverage 97.3550%. The target is
+99%. The SRAM arrays are tested by the memory test (*Memory test*), not by
+these patterns, and the faults that scan can't observe stay in the
+denominator. Faults that only show at speed (each capture is one pulse at
+the test period) and the pads' analog parts are not tested either.
 
 Hand-off views
 --------------

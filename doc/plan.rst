@@ -639,18 +639,29 @@ modes*). Each read-data bit takes at most one pin besides its data pin. The
 schedule's data pins 63:60, which no reader uses, are folded into bits
 15:12, and its read enable, which the wrapper derives, into bit 16. The
 fold and the test-mode multiplexer are kept cells (``u_fold_xor``,
-``u_read_mux``) so that the flow can find them: after each hold and design
-repair of the routed layout, ``flow/fold_taps.tcl`` moves every fold input
-that sits on a chain of buffers or delay cells in front of a macro pin to
-the net at the pin itself, so that scan observes the chain too.
+``u_read_mux``) so that the flow can find them. After the routed layout's
+last hold and design repair, ``flow/fold_taps.tcl`` moves each fold input
+to the net of the macro pin that it copies in the RTL, so that scan
+observes the hold and slew buffers in front of the pin, and the collar
+nets that synthesis shares between banks. One buffer beside each pin net's
+driver takes the taps moved onto that net, so that their wires load it
+with one input, and slew, capacitance and fanout are repaired once more
+after the move. In run 22, 305 of the 432 taps moved, 245 tap buffers were
+added, and 431 taps ended on their pin's net; ``make gds`` lists the one
+that a final repair buffer separates (``fold_taps.txt``).
 
 What scan then can't observe is the macro pins themselves, the tied-off
-BIST, mask and delay pins, and whatever lies between the fold's tap and a
-pin where two pins share a net (the histogram's enables). The memory test
-drives and reads the functional pins through the array. Release 1.2 had
-7,210 faults behind the SRAMs; the macro pins among them are 2,188, so
-that with the taps at the pins the coverage limit rises from 98.22% to
-about 99.4%.
+BIST, mask and delay pins with their tie cells, the clock pins, and
+whatever lies between a tap and its pin. The pattern generator counts
+these faults in a category of their own, ``SU``, which it credits as
+detected by no pattern and keeps in the denominator of the test
+coverage. On run 22 that is 3,588 faults: 844 on the pins and buffers
+that the memory test drives and reads (840 macro pins and 4 cells between
+a tap and its pin), 2,696 on the tied pins and their tie cells and 48 on
+the clock pins and their last buffers. Release 1.2 had 7,210 faults
+behind the SRAMs. With them, the test coverage of run 22's patterns is
+99.0530% (fault coverage 97.3550%), and over the faults that scan can
+observe it is 99.8887% (*Production test*).
 
 Timing, placement and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -722,8 +733,11 @@ blocked             held by the test constants (``test_mode``, ``scan_en`` in ca
 unused              no path to any observation point (open outputs, antenna diodes)
 redundant           proven undetectable without the test constraints, by SAT on the
                     fault's cone (unsatisfiable)
-ATPG-untestable     undetectable under the protocol for another stated reason, such as the
-                    SRAM arrays, which the patterns treat as black boxes
+ATPG-untestable     undetectable under the protocol for another stated reason, such as a
+                    ``test_mode`` buffer whose stuck value hands an SRAM output to the read side
+scan can't observe  a macro input pin, or a cell whose every path to an observation point
+                    ends at macro inputs behind the fold's taps; counted detected by no
+                    pattern and kept in the denominator
 undetected          none of the above, aborted faults included
 ==================  ======================================================================
 
@@ -732,21 +746,21 @@ tied, unused, blocked, redundant and ATPG-untestable applies. Test coverage
 is the detected and implied faults over all faults less the tied, blocked,
 unused and redundant ones, and must reach 99%.
 
-That target cannot be met while the SRAM macros are black boxes. In the
-test modes each wrapper hands the write data to the read side, so a fault
-whose effect reaches nothing but an SRAM's inputs (the macro's input pins,
-the hold delays and tie cells in front of them) is never observed. These
-faults stay ATPG-untestable, inside the denominator, and they are about
-1.8% of the faults that count. The report gives the coverage outside
-them beside the official figure, and ``make atpg`` fails if that is under
-99% or if any fault is left undetected. The patterns were generated in
-three attempts, each aimed at what the one before left: binary SAT with the
-SRAM outputs free, then three-valued SAT that holds for any SRAM content,
-then the reset pattern and the simulated scan enable faults. The best is
-the last, and its limit is the SRAM inputs. Fault
-coverage, over all faults, is reported beside it. The don't-care bits of
-each pattern are filled as the pattern generator's report names, from a
-fixed seed, so the patterns repeat exactly.
+Release 1.2 could not meet that target, since each wrapper handed only
+its write data to the read side in the test modes and 7,210 faults before
+the SRAMs' inputs reached nothing that scan observes. From release 1.3 the
+fold brings the address and enable pins in, and the taps sit on the pin
+nets (*Memory test*, *Fold*). What scan still can't observe (the macro
+pins, the tied-off pins and their tie cells, the clock pins and what lies
+between a tap and its pin) is counted in a class of its own, with the
+share of it that the memory test drives and reads, and stays in the
+denominator. ``make atpg`` fails if the test coverage is under 99% or if
+any fault is left undetected. Scan enable faults that neither the chain
+test nor the unload after the reset pattern shows get a loaded pattern of
+their own, or a proof by SAT over one shift edge that no contents let them
+change it. Fault coverage, over all faults, is reported beside it. The
+don't-care bits of each pattern are filled as the pattern generator's
+report names, from a fixed seed, so the patterns repeat exactly.
 
 The patterns are checked by a simulator of our own that shares no code
 with the generator's fault simulator (``make patterns-check``). It reads
@@ -759,9 +773,13 @@ the pattern that the generator says detects it. Every fault on the clock
 gates, the test clock, reset bypass and scan-out muxes and the 16 scan pads
 is injected too. At least 20 faults counted as redundant,
 blocked or ATPG-untestable are injected and simulated with every pattern,
-and none may fail. The chain test, the reset pattern and one capture
-pattern of each group are also simulated with the final layout's delays at
-the slow and the fast corner (``make patterns-sdf``). ``make test`` runs the generator and the
+and none may fail. The chain test, the reset pattern, the first capture pattern of each group and eight more of each
+group, drawn from a stated seed, are also simulated with the final
+layout's delays at the slow and the fast corner (``make patterns-sdf``).
+Every fault on the collars' selects and the folds is injected too, and the
+chain test is simulated with each implied shift clock fault from an all-0
+and from an all-1 start, which must both fail (``make
+patterns-clock-starts``). ``make test`` runs the generator and the
 validation on a small circuit in ``tests/cases/atpg``, whose classes are
 counted by hand, and shows the validation failing on a fault simulator
 with a planted error.
@@ -779,8 +797,22 @@ pattern and 2,921 capture patterns, 3,500,024 vectors or 140.0 ms at
 25 MHz, and its worst shift edge changes 50.06% of a group's registers,
 where the chain test's flush is unloaded beside the first load.
 
-The patterns do not test the SRAM arrays, which need a memory test of
-their own, faults that only show at speed, since each capture is one pulse
+On the memory test's layout (run 22) the fault list holds 436,344 faults.
+The patterns reach 99.0530% test coverage and 97.3550% fault coverage.
+Scan can't observe 3,588 faults: 844 on the pins and cells that the memory
+test drives and reads, 2,696 on the tied pins and their tie cells and 48
+on the clock pins and their last buffers. Without them in the denominator
+the coverage would read 99.8887%. Of the scan enable faults, 2,328 show in
+the unload after the reset pattern, 101 in the 16 patterns after it and
+eight in loads of their own; 25 stay undetected (16 register and three
+clock gate test enables stuck at 0, and three ``scan_en`` buffers), since
+with each of them part of a chain keeps or circulates contents from
+before the load, which no pattern that starts from unknown contents
+fixes. The set is the chain test, one reset pattern and 3,175 capture
+patterns, 3,988,386 vectors or 159.5 ms at 25 MHz.
+
+The patterns do not test the SRAM arrays, which the memory test covers,
+faults that only show at speed, since each capture is one pulse
 at test speed, or the pads' analog parts.
 
 Size by unit
@@ -827,6 +859,24 @@ total                           49,184    44,274     58,981    1.085
 
 The sign-off size check counts 44,259 cells after synthesis by its own
 rule, 41,985 with buffers and ties aside, against its limit of 93,000.
+
+The memory test's first synthesis (run 22) adds 2,057 cells, to 46,331 by
+the same count:
+
+=====================  ===========  ============  ==========
+Unit                   Release 1.2  Memory test   Added
+=====================  ===========  ============  ==========
+``mem_bist``           none         354           354
+``sched_store``        4,500        5,805         1,305
+``range_match``        10,469       10,876        407
+``spi_regs``           2,194        2,207         13
+glue and the rest      27,111       27,089        -22
+total                  44,274       46,331        2,057
+=====================  ===========  ============  ==========
+
+Each bank's wrapper gains its collar (76 multiplexers), the fold, the
+64-bit read word register and its compare with the lowest failing bit,
+about 326 cells, and each histogram half about 200.
 
 The lanes do not dominate the area at this size. The range matcher and
 the demapper do, and together they hold 20,879 of the 44,274 synthesized
