@@ -25,10 +25,17 @@ def read_list(path):
     return rows
 
 
+# A reset synchroniser's first stage has its D tied high and its clear from
+# the pad, so no check times it and the path report has no capture clock.
+UNTIMED = re.compile(r"reset_sync\.stage1\b")
+
+
 def choose(rows):
     """Every register of the fully compared domains, and an even spread of the others by insertion."""
     by_domain = {}
     for row in rows:
+        if UNTIMED.search(row[3]):
+            continue
         by_domain.setdefault((row[0], row[2]), []).append(row)
     chosen = []
     for key, members in sorted(by_domain.items()):
