@@ -64,7 +64,7 @@ signoff: gds clock-check clock-path-check event-hold check-scan-chains scan-sim 
 	$(MAKE) --no-print-directory -k patterns > $(BUILD)/patterns.log 2>&1 & patterns=$$!; \
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --record; status=$$?; \
 	wait $$patterns || { tail -20 $(BUILD)/patterns.log; status=1; }; \
-	$(MAKE) --no-print-directory views-check sram-liberty-check memtest-gate memtest-fault memtest-sdf \
+	$(MAKE) --no-print-directory -k views-check sram-liberty-check memtest-gate memtest-fault memtest-sdf \
 	  mbist-power ir-largest current-density patterns-sdf || status=1; \
 	exit $$status
 

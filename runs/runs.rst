@@ -219,9 +219,21 @@ utilisation of the core by cells and SRAMs.
      - 2 tracks after GRT, 0 after detailed routing
      - not run; 0 routing violations
      - 46,399 cells, 52.5%, hold buffers 5.21%
+   * - 23, whole sign-off run of the memory test from a clean checkout
+       (``r23_memory_test_signoff.rst``)
+     - ``574659c``, then ``ea547eb`` for the own checks and the sign-off
+       run (same layout)
+     - GDS with fill, seal ring and decap; ``SIGNOFF OPEN`` (the
+       ``tool:`` row)
+     - +0.610 (shift), +0.684 functional
+     - 0
+     - +0.087
+     - 2 tracks after GRT, 0 after detailed routing
+     - 0 markers
+     - 46,373 cells by sign-off, 52.5%, hold buffers 5.21%
 
 ``signoff.csv`` holds the main figures of run 9 as ``signoff run --record``
 wrote them; run 14 wrote the same figures again, and the first clean run of
 release 1.1 (``2d0082a``) wrote its own, which run 18 repeats. The sign-off command's
 record check holds every later whole run to within 2% of them, so the file is written again by such a run after a
-change that moves them.
+change that moves them. Run 23 wrote them again for the memory test.

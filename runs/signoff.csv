@@ -1,18 +1,19 @@
 name,figure,value
 owyhee_rtr,bench_intake_cycles,16401
 owyhee_rtr,bench_intake_events,16401
+owyhee_rtr,bench_mbist_cycles,20485
 owyhee_rtr,bench_search_cycles,256
-owyhee_rtr,cell_area_um2,1.08548e+06
+owyhee_rtr,cell_area_um2,1.15441e+06
 owyhee_rtr,core_area_um2,5.21318e+06
 owyhee_rtr,die_area_um2,9.28262e+06
-owyhee_rtr,excepted_endpoints,933
+owyhee_rtr,excepted_endpoints,771
 owyhee_rtr,exceptions,22
-owyhee_rtr,hold_slack_ns,0.126605
+owyhee_rtr,hold_slack_ns,0.087358
 owyhee_rtr,intake_rate,1
 owyhee_rtr,max_delays_ns,100
 owyhee_rtr,period_ns,10
-owyhee_rtr,power_mw,43.6057
-owyhee_rtr,setup_slack_ns,0.47965
-owyhee_rtr,synth_cells,44316
-owyhee_rtr,timed_endpoints,68071
-owyhee_rtr,wire_length_um,4.50825e+06
+owyhee_rtr,power_mw,44.7836
+owyhee_rtr,setup_slack_ns,0.609891
+owyhee_rtr,synth_cells,46373
+owyhee_rtr,timed_endpoints,70617
+owyhee_rtr,wire_length_um,4.60733e+06
