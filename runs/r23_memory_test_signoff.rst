@@ -46,9 +46,9 @@ the 48 bond pads' TopMetal2 pins, the ``tool:`` row of ``signoff/pending``.
 Own checks
 ----------
 
-==========================================  ================================
+==========================================  ========================================
 Check                                       Result
-==========================================  ================================
+==========================================  ========================================
 clock check, clock path comparison          pass, 138 registers within
                                             0.0000 ns
 event port hold in both sessions            pass
@@ -68,8 +68,30 @@ views' read-back                            fails: 94 items pass, three
                                             fast corner, 11 ps between the
                                             view and flat timing against
                                             10 ps
-POSTCHECKS_PLACEHOLDER
-==========================================  ================================
+SRAM Liberty against sign-off's             pass, 6 files byte for byte
+memory test, zero delay                     pass, 20,485 cycles, status
+                                            0x0002; every macro enable low
+                                            in a random shift
+memory test, planted cells                  pass: 0x1296A5 (bank 2, 677,
+                                            bit 37, element 2) and 0x0D57E8
+                                            (half 1, 1000, bit 21, element
+                                            1); the bad inputs fail
+memory test, slow and fast SDF              pass, SRAM and clock probes
+                                            within 0.5 ps of the SDF
+static IR at 1.25 times each load           pass: memory test 55.84 mW,
+                                            0.438% VDD, 0.362% VSS;
+                                            workload 34.22 mW, 0.301% and
+                                            0.233%; shift 28.29 mW, 0.219%
+                                            and 0.208%
+current density at those loads              pass, worst 0.1874 of its limit
+                                            (VSS TopVia2)
+timed pattern simulation                    pass at the slow and fast
+                                            corner: 90,290 vectors of the
+                                            chain test, the reset pattern
+                                            and nine captures a group (seed
+                                            1), no mismatch, no timing
+                                            check violation
+==========================================  ========================================
 
 Release 1.2 beside the memory test
 ----------------------------------
@@ -98,3 +120,8 @@ area grew by 6.3% with the controller, the
 collars, the compare registers and 2,060 more hold buffers (5.21% of the
 cell area, against 4.03%). The workload's power grew by 1.2 mW with
 the added cells; it was not broken down by unit.
+
+The memory test is the largest load (``r23_ir_mbist_VDD.png``,
+``r23_ir_mbist_VSS.png``). These later checks were run with ``make -k`` in
+the same checkout after the views' read-back had stopped ``make
+signoff``, which now goes on past a failed check.
