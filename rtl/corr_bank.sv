@@ -42,7 +42,7 @@ module corr_bank
   localparam int COUNT_W = SYMBOL_COUNT_W;
   localparam int LANE_W = $clog2(NUM_LANES);
   localparam int MAX_GUARD_SLOTS = 48;
-  localparam int SLOT_PERIOD_W = 28;
+  localparam int SLOT_PERIOD_W = 34;
 
   // Symbol length, guard slots above 48 act as 48
   logic [SLOT_W-1:0] guard_count;
@@ -65,7 +65,7 @@ module corr_bank
   // Slot period
   // The symbol period changes only with an NCO load. The first strobe of a
   // load comes at least twelve cycles later and its first marker epoch at
-  // least eight after that, by when the 16-cycle division is done. Markers
+  // least eight after that, by when the 19-cycle division is done. Markers
   // closed before the load still take the old slot period. After a change of
   // guard_slots the bank stays idle until the division is done.
   logic                     divide_start;
@@ -382,6 +382,8 @@ module corr_bank
   end
 
   // Received marker epoch
+  // The slot period carries six fraction bits, so the lane offset, which is
+  // below 64, lands within one fine step of its exact place.
   logic [SLOT_PERIOD_W+SLOT_W-1:0] offset_fine;
   logic                            rxm_clk;
 
@@ -398,7 +400,7 @@ module corr_bank
     if (!rst_n) begin
       rxm_epoch <= '0;
     end else begin
-      rxm_epoch <= marker_boundary + EPOCH_W'(offset_fine);
+      rxm_epoch <= marker_boundary + EPOCH_W'(offset_fine[SLOT_PERIOD_W+SLOT_W-1:6]);
     end
   end
 

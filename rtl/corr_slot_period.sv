@@ -1,4 +1,5 @@
-// Slot period floor(symbol_period / S) in fine steps, two quotient bits a cycle
+// Slot period floor(64 * symbol_period / S) in 1/64 fine steps, two quotient
+// bits a cycle
 // The result register keeps the old value until a division is done.
 module corr_slot_period
   import rtr_pkg::*;
@@ -9,25 +10,25 @@ module corr_slot_period
   input  logic [31:0]       symbol_period,
   input  logic [SLOT_W:0]   symbol_slots,
   output logic              busy,
-  output logic [27:0]       slot_period
+  output logic [33:0]       slot_period
 );
 
-  localparam int STEPS = 14;
+  localparam int STEPS = 17;
 
   // S is at least 16, so bits 31:28 of the period alone stay below it and
   // start the remainder.
   logic [SLOT_W:0]   divisor;
   logic [SLOT_W-1:0] remainder;
-  logic [3:0]        steps;
+  logic [4:0]        steps;
   logic [SLOT_W+2:0] trial;
   logic [SLOT_W+2:0] divisor_1;
   logic [SLOT_W+2:0] divisor_2;
   logic [SLOT_W+2:0] divisor_3;
   logic [1:0]        digit;
   logic [SLOT_W+2:0] taken;
-  logic [27:0]       quotient;
+  logic [33:0]       quotient;
 
-  assign trial = {1'b0, remainder, quotient[27:26]};
+  assign trial = {1'b0, remainder, quotient[33:32]};
   assign divisor_1 = {2'b00, divisor};
   assign divisor_2 = {1'b0, divisor, 1'b0};
   assign divisor_3 = divisor_1 + divisor_2;
@@ -58,14 +59,14 @@ module corr_slot_period
     end else if (start) begin
       divisor <= symbol_slots;
       remainder <= {2'b00, symbol_period[31:28]};
-      steps <= 4'(STEPS);
-      quotient <= symbol_period[27:0];
+      steps <= 5'(STEPS);
+      quotient <= {symbol_period[27:0], 6'd0};
     end else if (steps != '0) begin
       remainder <= SLOT_W'(trial - taken);
-      quotient <= {quotient[25:0], digit};
+      quotient <= {quotient[31:0], digit};
       steps <= steps - 1'b1;
-      if (steps == 4'd1) begin
-        slot_period <= {quotient[25:0], digit};
+      if (steps == 5'd1) begin
+        slot_period <= {quotient[31:0], digit};
       end
     end
   end

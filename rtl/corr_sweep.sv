@@ -106,9 +106,9 @@ module corr_sweep
     if (acting) begin
       request = 1'b1;
       requested = acting_base;
-    end else if (locked && steps_next == {frame_symbols, 1'b0}) begin
+    end else if (locked && steps_next >= {frame_symbols, 1'b0}) begin
       request = 1'b1;
-    end else if (!locked && steps_next == dwell_length) begin
+    end else if (!locked && steps_next >= dwell_length) begin
       request = 1'b1;
       requested = last_dwell ? '0 : SLOT_W'(dwell_stepped);
     end
@@ -171,11 +171,11 @@ module corr_sweep
         if (acting) begin
           locked <= 1'b1;
           steps <= '0;
-        end else if (locked && steps_next == {frame_symbols, 1'b0}) begin
+        end else if (locked && steps_next >= {frame_symbols, 1'b0}) begin
           locked <= 1'b0;
           steps <= '0;
           dwell_base <= '0;
-        end else if (!locked && steps_next == dwell_length) begin
+        end else if (!locked && steps_next >= dwell_length) begin
           steps <= '0;
           dwell_base <= requested;
         end else begin

@@ -22,6 +22,7 @@ module range_match
   output logic                       sched_read,
   output logic [SCHED_INDEX_W-1:0]   sched_read_index,
   input  logic                       sched_read_ready,
+  input  logic                       sched_write_waiting,
   input  logic                       sched_data_valid,
   input  logic [4*EPOCH_W-1:0]       sched_data,
   input  logic [3:0]                 sched_data_written,
@@ -117,7 +118,11 @@ module range_match
   assign sched_read = walk_active && credits != '0;
   assign issue = sched_read && sched_read_ready;
   assign walk_last = walk_count == 8'(WALK_READS - 1);
-  assign walk_start = pending_valid && (!walk_active || (issue && walk_last));
+  // A walk that follows the last read of another would leave the write
+  // buffer no cycle, so it starts a cycle later while the buffer holds an
+  // entry.
+  assign walk_start = pending_valid
+                   && (!walk_active || (issue && walk_last && !sched_write_waiting));
 
   // Start at the 1,024th index before the lag, or at index 0 while fewer
   // have been written

@@ -10,6 +10,7 @@ module result_tx
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
+  input  logic                 flush,
   input  logic                 result_enable,
   input  logic                 range_valid,
   input  logic [BIN_W-1:0]     range_peak_bin,
@@ -78,11 +79,12 @@ module result_tx
 
   // Marker slot
   // The epoch and rate are taken when the marker is detected, and the
-  // packet is complete when its offset follows. A slot still waiting for
-  // its offset takes a newer marker, so a marker whose offset a flush
-  // cancelled cannot block the slot.
+  // packet is complete when its offset follows a cycle later. A slot that
+  // waits for its offset is busy like a full one. A flush in the cycle the
+  // marker forms cancels that offset, so the slot is not marked filling.
   logic                 marker_filling;
   logic                 marker_waiting;
+  logic                 marker_busy;
   logic                 marker_form;
   logic                 marker_drop;
   logic                 marker_done;
@@ -92,9 +94,10 @@ module result_tx
   logic                 marker_clk;
   logic                 offset_clk;
 
-  assign marker_form = rxm_valid & result_enable & (~marker_waiting | take_marker);
-  assign marker_drop = rxm_valid & result_enable & marker_waiting & ~take_marker;
-  assign marker_done = offset_valid & marker_filling & ~marker_form;
+  assign marker_busy = marker_filling | (marker_waiting & ~take_marker);
+  assign marker_form = rxm_valid & result_enable & ~marker_busy;
+  assign marker_drop = rxm_valid & result_enable & marker_busy;
+  assign marker_done = offset_valid & marker_filling;
 
   rtr_clock_gate u_marker_gate (
     .clk      (clk),
@@ -145,9 +148,9 @@ module result_tx
       else if (take_range)
         range_waiting <= 1'b0;
 
-      if (marker_form)
+      if (marker_form && !flush)
         marker_filling <= 1'b1;
-      else if (marker_done)
+      else if (marker_done || flush)
         marker_filling <= 1'b0;
 
       if (marker_done)

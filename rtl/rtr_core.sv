@@ -107,6 +107,7 @@ module rtr_core
   logic                       sched_read;
   logic [SCHED_INDEX_W-1:0]   sched_read_index;
   logic                       sched_read_ready;
+  logic                       sched_write_waiting;
   logic                       sched_data_valid;
   logic [4*EPOCH_W-1:0]       sched_data;
   logic [3:0]                 sched_data_written;
@@ -196,6 +197,7 @@ module rtr_core
     .read              (sched_read),
     .read_index        (sched_read_index),
     .read_ready        (sched_read_ready),
+    .write_waiting     (sched_write_waiting),
     .data_valid        (sched_data_valid),
     .data              (sched_data),
     .data_written      (sched_data_written),
@@ -307,6 +309,7 @@ module rtr_core
     .sched_read        (sched_read),
     .sched_read_index  (sched_read_index),
     .sched_read_ready  (sched_read_ready),
+    .sched_write_waiting(sched_write_waiting),
     .sched_data_valid  (sched_data_valid),
     .sched_data        (sched_data),
     .sched_data_written(sched_data_written),
@@ -371,6 +374,7 @@ module rtr_core
     .clk               (clk_core[3]),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
+    .flush             (flush),
     .result_enable     (cfg.result_enable),
     .range_valid       (range_valid),
     .range_peak_bin    (range_peak_bin),

@@ -17,6 +17,7 @@ module sched_store
   input  logic                       read,
   input  logic [SCHED_INDEX_W-1:0]   read_index,
   output logic                       read_ready,
+  output logic                       write_waiting,
   output logic                       data_valid,
   output logic [4*EPOCH_W-1:0]       data,
   output logic [3:0]                 data_written,
@@ -94,6 +95,7 @@ module sched_store
   logic [SCHED_INDEX_W-1:0]   write_index;
   logic [EPOCH_W-1:0]         write_epoch;
 
+  assign write_waiting = drain_valid;
   assign direct_write = marker_valid & ~fill_ready;
   assign read_ready = ~direct_write;
   assign read_go = read & ~direct_write;

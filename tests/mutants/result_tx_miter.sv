@@ -8,6 +8,7 @@ module result_tx_miter
   input logic                clk,
   input logic                rst_n_next,
   input logic                scan_en_next,
+  input logic                flush_next,
   input logic                result_enable_next,
   input logic                range_valid_next,
   input logic [BIN_W-1:0]    range_peak_bin_next,
@@ -26,6 +27,7 @@ module result_tx_miter
   // reset leaves its synchroniser on the clock edge.
   logic                rst_n;
   logic                scan_en;
+  logic                flush;
   logic                result_enable;
   logic                range_valid;
   logic [BIN_W-1:0]    range_peak_bin;
@@ -41,6 +43,7 @@ module result_tx_miter
   always_ff @(posedge clk) begin
     rst_n <= rst_n_next;
     scan_en <= scan_en_next;
+    flush <= flush_next;
     result_enable <= result_enable_next;
     range_valid <= range_valid_next;
     range_peak_bin <= range_peak_bin_next;
@@ -60,13 +63,13 @@ module result_tx_miter
   );
 
   result_tx gold (
-    .clk, .rst_n, .scan_en, .result_enable, .range_valid, .range_peak_bin, .range_peak_count,
+    .clk, .rst_n, .scan_en, .flush, .result_enable, .range_valid, .range_peak_bin, .range_peak_count,
     .range_mean_residual, .range_value, .rxm_valid, .rxm_epoch, .nco_rate, .offset_valid,
     .offset_value, .res_valid(), .res_data(), .packets_dropped()
   );
 
   result_tx_mutant gate (
-    .clk, .rst_n, .scan_en, .result_enable, .range_valid, .range_peak_bin, .range_peak_count,
+    .clk, .rst_n, .scan_en, .flush, .result_enable, .range_valid, .range_peak_bin, .range_peak_count,
     .range_mean_residual, .range_value, .rxm_valid, .rxm_epoch, .nco_rate, .offset_valid,
     .offset_value, .res_valid(), .res_data(), .packets_dropped()
   );

@@ -93,7 +93,7 @@ module corr_bank_tb;
   logic [31:0] divider_period = '0;
   logic [6:0]  divider_slots = 7'd16;
   logic        divider_busy;
-  logic [27:0] divider_result;
+  logic [33:0] divider_result;
 
   corr_slot_period divider (
     .clk          (clk),
@@ -764,7 +764,7 @@ module corr_bank_tb;
   // result ready 16 cycles after the start and the old one held till then
   task automatic check_divider();
     int divisions;
-    logic [27:0] previous;
+    logic [33:0] previous;
     divisions = 0;
     previous = divider_result;
     for (int slot_count = 16; slot_count <= 64; slot_count++) begin
@@ -786,17 +786,17 @@ module corr_bank_tb;
         @(negedge clk);
         divider_start = 1'b0;
         divider_period = next_random();
-        repeat (14) begin
+        repeat (17) begin
           check(divider_result == previous, "slot period changed before the division was done");
           @(negedge clk);
         end
-        check(!divider_busy && divider_result == 28'(value / 32'(slot_count)),
+        check(!divider_busy && divider_result == 34'((u64'(value) << 6) / u64'(slot_count)),
               $sformatf("slot period %0d for %0d / %0d", divider_result, value, slot_count));
         previous = divider_result;
         divisions++;
       end
     end
-    $display("slot period: %0d divisions exact, each ready 16 cycles after its start", divisions);
+    $display("slot period: %0d divisions exact, each ready 19 cycles after its start", divisions);
   endtask
 
   initial begin

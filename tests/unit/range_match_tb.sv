@@ -26,6 +26,7 @@ module range_match_tb;
   logic                       sched_read;
   logic [SCHED_INDEX_W-1:0]   sched_read_index;
   logic                       sched_read_ready;
+  logic                       sched_write_waiting;
   logic                       sched_data_valid;
   logic [4*EPOCH_W-1:0]       sched_data;
   logic [3:0]                 sched_data_written;
@@ -53,6 +54,7 @@ module range_match_tb;
     .read         (sched_read),
     .read_index   (sched_read_index),
     .read_ready   (sched_read_ready),
+    .write_waiting(sched_write_waiting),
     .data_valid   (sched_data_valid),
     .data         (sched_data),
     .data_written (sched_data_written),
@@ -77,6 +79,7 @@ module range_match_tb;
     .sched_read         (sched_read),
     .sched_read_index   (sched_read_index),
     .sched_read_ready   (sched_read_ready),
+    .sched_write_waiting(sched_write_waiting),
     .sched_data_valid   (sched_data_valid),
     .sched_data         (sched_data),
     .sched_data_written (sched_data_written),

@@ -29,6 +29,7 @@ module result_tx_tb;
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (1'b0),
+    .flush              (1'b0),
     .result_enable      (result_enable),
     .range_valid        (range_valid),
     .range_peak_bin     (range_peak_bin),
@@ -79,6 +80,7 @@ module result_tx_tb;
     bit take_marker;
     bit range_now;
     bit marker_now;
+    bit marker_busy;
 
     // Sender
     take_range = 1'b0;
@@ -126,7 +128,9 @@ module result_tx_tb;
         range_now = 1'b1;
       end
     end
-    if (offset_valid && marker_filling && !(rxm_valid && result_enable && !marker_full)) begin
+    // A slot that waits for its offset is as busy as a full one
+    marker_busy = marker_full || marker_filling;
+    if (offset_valid && marker_filling) begin
       marker_packet(filling_epoch, filling_rate, u64'(offset_value), marker_slot);
       marker_full = 1'b1;
       marker_filling = 1'b0;
@@ -134,7 +138,7 @@ module result_tx_tb;
       marker_now = 1'b1;
     end
     if (rxm_valid && result_enable) begin
-      if (marker_full) begin
+      if (marker_busy) begin
         dropped++;
       end else begin
         marker_filling = 1'b1;
