@@ -350,8 +350,10 @@ Port                             While the logic behind it is in reset
                                  cuts a packet in progress.
 ``spi_miso``                     Low while the slave is in reset.
 ``spi_sclk``, ``spi_csn``,       A frame that ``rst_n`` overlaps is ignored to
-``spi_mosi``                     its end. A partial frame ended by ``spi_csn``
-                                 is dropped.
+``spi_mosi``                     its end. A frame whose ``spi_csn`` falls less
+                                 than 30 ns before ``rst_n`` rises may also be
+                                 carried out. A partial frame ended by
+                                 ``spi_csn`` is dropped.
 ===============================  ================================================
 
 After ``rst_n`` rises, the register file leaves reset within three core

@@ -152,17 +152,21 @@ Writing ``nco_load`` arms a load of the values in ``NCO_PHASE``,
 ``T0 = max(NCO_LOAD_TICK, Tc + 1)``, where ``Tc`` is the core's tick in the
 cycle the command reaches the loop,
 so a testbench that writes a load tick in the future knows ``T0`` exactly.
-``nco_load_pending`` is set from the write until the load, and
+For a tick already past, ``T0`` is 5 or 6 ticks after the tick in which
+the write's last bit is sampled. ``NCO_LOAD_TICK`` is compared until the
+load, so rewriting it while the load is pending moves ``T0``, and a tick
+already past loads at once. The load takes the NCO words as they stand at
+``T0``. ``nco_load_pending`` is set from the write until the load, and
 ``nco_running`` from the load until the next flush. A load waits for
-``timeline_valid``, and a flush cancels a load that is still pending. With the loop disabled
-the phase at tick ``T >= T0`` is
+``timeline_valid``, and a flush cancels a load that is still pending. With
+the loop disabled the phase at tick ``T >= T0`` is
 
 ``phase(T) = (NCO_PHASE + NCO_RATE * (T - T0)) mod 2^48``
 
 ``SYMBOL_PERIOD`` is the symbol length in whole fine steps, which software
 sets to ``round(2^44 / NCO_RATE)``. It places the symbol boundary inside
-its tick and gives the slot period ``floor(SYMBOL_PERIOD / S)`` in fine
-steps. The loop does not change it.
+its tick and gives the slot period ``Pf = floor(64 * SYMBOL_PERIOD / S)``
+in 1/64 of a fine step. The loop does not change it.
 
 Demapping a photon
 ~~~~~~~~~~~~~~~~~~
@@ -179,10 +183,11 @@ forms
 | ``s = q[38:32]`` (slot, 0 to S - 1)
 | ``e = q[31:20] - 2048`` (early-late error, signed 12 bits)
 
-Slots 0 to 15 are data slots and ``S - 16`` guard slots follow them. Only a
-photon in a data slot gives an early-late error. For example, with
-``G = 4``, ``NCO_RATE = 2^31`` (half a symbol per tick), ``NCO_PHASE = 0``
-and ``T0 = 100``, a photon at ``{103, 1024}`` has
+With the loop on, the corrected rate (``nco_rate``) takes the place of
+``NCO_RATE`` in ``p``. Slots 0 to 15 are data slots and ``S - 16`` guard
+slots follow them. Only a photon in a data slot gives an early-late error.
+For example, with ``G = 4``, ``NCO_RATE = 2^31`` (half a symbol per tick),
+``NCO_PHASE = 0`` and ``T0 = 100``, a photon at ``{103, 1024}`` has
 ``p = 1.5 * 2^32 + 2^31 / 4 = 0x1_A000_0000``, so ``n = 1`` and
 ``q = 0xA000_0000 * 20 = 0xC_8000_0000``, which gives slot 12 and
 ``e = 0x800 - 2048 = 0``, the middle of the slot.
@@ -198,7 +203,7 @@ correction must retard it. The update
 reaches the NCO at most eight cycles after the event leaves the intake
 FIFO. ``nco_rate`` in the status is the corrected rate. With the loop on,
 the phase advance per tick including a correction must stay below one
-symbol, which holds when ``NCO_RATE + 2^(31 - kp_shift) <= 2^32``.
+symbol, which holds while ``nco_rate + 2^(31 - kp_shift) <= 2^32``.
 ``loop_locked`` is set after 256 consecutive data-slot errors with
 ``|e| < 512`` and cleared by any error with ``|e| >= 1024``, by
 ``loop_enable = 0`` and by a flush. Closed-loop results are checked against
@@ -266,14 +271,19 @@ Received marker epoch
 A detection at lane symbol ``m`` in a lane with offset ``o`` gives the
 received marker epoch
 
-``R = B(m + 1) + o * floor(SYMBOL_PERIOD / S)`` (modulo 2\ :sup:`60`)
+``R = B(m + 1) + floor(o * Pf / 64)`` (modulo 2\ :sup:`60`)
 
-which is the end of the marker's last symbol in that lane. It does not
-depend on which photon came last or on the signal level. When several
-lanes detect at the same strobe, the lowest lane number wins and the others
-are ignored. Each winning detection is one received marker: it increments
-``DETECTIONS``, updates ``LAST_MARKER_EPOCH``, goes to the range matcher
-and the offset estimator, and sends a marker packet.
+which lies at most one fine step before
+``B(m + 1) + floor(o * SYMBOL_PERIOD / S)``, the end of the marker's last
+symbol in that lane in whole fine steps. For example, with
+``SYMBOL_PERIOD = 11276`` and ``S = 63``, ``Pf`` is 11,454, and a lane with
+``o = 52`` gives ``R = B(m + 1) + 9306`` where its symbol ends 9,307.2
+fine steps after ``B(m + 1)``. ``R`` does not depend on which photon came
+last or on the signal level. When several lanes detect at the same strobe,
+the lowest lane number wins and the others are ignored. Each winning
+detection is one received marker: it increments ``DETECTIONS``, updates
+``LAST_MARKER_EPOCH``, goes to the range matcher and the offset estimator,
+and sends a marker packet.
 
 Sweep and lock
 ~~~~~~~~~~~~~~
@@ -297,21 +307,25 @@ to the base already in use changes nothing.
 
 At each strobe ``n`` the bank acts on the detections of strobe ``n - 3``:
 
-* Sweeping, with no detection: when ``n + 2`` is ``frame_symbols`` counts
-  after the start of the current dwell, it decides the next base. After
-  the last dwell of a sweep the lanes keep the last base for another 32
-  symbols and the next sweep starts at base 0, so that a marker cut by a
+* Sweeping, with no detection: once ``n + 2`` is at least ``frame_symbols``
+  counts after the start of the current dwell, it decides the next base.
+  After the last dwell of a sweep the lanes keep the last base for another
+  32 symbols and the next sweep starts at base 0, so that a marker cut by a
   change of offset in one sweep is whole in the next.
 * On a detection, which takes precedence, it locks (``acq_locked``) to the
   base under which that lane symbol was filed. If a later base has been
   decided since, it decides a change back at ``n + 2``.
-* Locked, it makes no other change. When ``2 * frame_symbols`` strobes
-  have passed since the last detection it acted on, it unlocks and starts
-  a new sweep at base 0.
+* Locked, it makes no other change. A detection while locked acts as in
+  the bullet above. At the first strobe at which at least
+  ``2 * frame_symbols`` strobes have passed since the last detection it
+  acted on, it unlocks and starts a new sweep at base 0.
 
-``SWEEP_BASE`` reads the latest base decided. Clearing ``acq_enable``, a
-flush or an NCO load returns the bank to idle, unlocked, with every lane
-symbol void until it becomes active again.
+A ``frame_symbols`` written during a dwell or a lock applies to the one
+under way, so one that has already run its new length ends at the next
+strobe. ``SWEEP_BASE`` reads the latest base decided. Clearing
+``acq_enable``, a flush or an NCO load returns the bank to idle, unlocked,
+with every lane symbol void and the histories cleared to erasures until it
+becomes active again.
 
 Schedule
 --------
@@ -322,7 +336,9 @@ and the schedule holds the last 4,096. The write count ``W`` is the number
 of markers accepted since the flush. A search never yields to a write. A
 marker that arrives during a search waits in a four-entry write buffer,
 which is written to the banks in cycles without a search read, that is
-between searches and while a walk waits after a stall. A place in the
+between searches and while a walk waits after a stall. A waiting marker's
+walk starts a cycle late while the buffer holds an entry (*Search*), so
+that back-to-back searches leave such a cycle between them. A place in the
 buffer takes a new marker from the second cycle after its entry has gone
 to the bank. A marker that finds no free place is written straight to its
 bank and counted in ``SCHED_OVERFLOWS``, whether or not a search read
@@ -339,11 +355,17 @@ Search
 ~~~~~~
 
 Each received marker ``R`` starts a search when ``range_enable`` is set and
-the histogram is cleared. The walk of the search starts as soon as the
-marker arrives at an idle matcher, or, for a marker that waited, as the
-running search issues its last read. ``W`` is taken, and the waiting
+the histogram is cleared. At an idle matcher the walk of the search starts
+as soon as the marker arrives, in the core's tick ``Tb + 18``, where ``Tb``
+belongs to the strobe that closes the marker's last lane symbol
+(*Symbol-boundary strobe*). For a marker that waited, the walk starts as
+the running search issues its last read, or in the next cycle if the
+schedule's write buffer then holds an entry, so that the buffer writes that
+entry to its bank between the two searches. ``W`` is taken, and the waiting
 place freed, when the walk starts, so a marker written after that is
-skipped and seen by the next search. With
+skipped and seen by the next search. At an idle matcher a search therefore
+sees every transmit marker taken before ``Tb`` and none taken at
+``Tb + 16`` or later. Which of those taken in between it sees is free. With
 ``L = min(search_lag, 3072)``, the search walks the 1,024 indices from
 
 ``start = max(0, W - 1024 - L)``
@@ -393,16 +415,18 @@ and loses ``k`` cycles to writes therefore takes ``256 + t`` to
 One received marker may wait while a search runs. A further one is dropped
 and counted in ``MARKERS_DROPPED``, as is every marker that arrives while
 the histogram is being cleared. With ``range_enable`` clear, markers are
-ignored and not counted, and a running search completes.
+ignored and not counted, a running search completes, and a marker already
+waiting is searched after it.
 
 Ping-pong and readout
 ~~~~~~~~~~~~~~~~~~~~~
 
 Both histogram halves are cleared after each flush (1,024 cycles), and
-``hist_cleared`` is set when that is done. Searches accumulate into half A
-first. After ``H = max(8, hist_markers)`` completed searches, counting those
-without hits, the halves swap between searches. The full half is read out
-and cleared while the other accumulates. The readout gives:
+``hist_cleared`` is set when that is done and stays set until the next
+flush. Searches accumulate into half A first. After
+``H = max(8, hist_markers)`` completed searches, counting those without
+hits, the halves swap between searches. The full half is read out and
+cleared while the other accumulates. The readout gives:
 
 * the peak bin, the bin with the largest count (the lowest bin on a tie),
   and its count;
@@ -456,15 +480,19 @@ Word   Range packet           Marker packet
 10                            ``O(k)`` [47:32]
 =====  =====================  ===============================================
 
-``nco_rate`` is the rate when the marker is detected. One packet of each
-type can wait while another is sent. When a range and a marker packet
-become ready in the same cycle, the range packet goes first. A packet whose
-type already has one waiting is dropped and counted in ``PACKETS_DROPPED``.
-With ``result_enable`` clear no new packet is formed, but packets already
-formed still go out, whether waiting or being sent. A marker packet is
-formed when the marker is detected and is complete when its offset
-follows. If a flush cancels that offset, the packet is never sent and is
-not counted in ``PACKETS_DROPPED``.
+``nco_rate`` is the rate when the marker is detected. A range packet is
+ready when it is formed. A marker packet is formed when the marker is
+detected and is ready when its offset follows, a cycle later. One packet of
+each type can wait while another is sent, and a marker packet counts as
+waiting from the cycle in which it is formed. A packet whose type already
+has one waiting is dropped and counted in ``PACKETS_DROPPED``, including a
+marker packet whose predecessor still waits for its offset. Waiting packets
+leave in the order in which they became ready, and a range packet first
+when both became ready in one cycle. With ``result_enable`` clear no new
+packet is formed, but packets already formed still go out, whether waiting
+or being sent. A flush in the cycle in which a marker packet is formed
+cancels its offset. That packet is never sent and is not counted in
+``PACKETS_DROPPED``, and it does not hold the place of the next one.
 
 SPI
 ---
@@ -475,7 +503,9 @@ frame starts when ``spi_csn`` falls. ``spi_csn`` must stay high for at
 least 100 ns between frames. The first frame may start as soon as
 ``rst_n`` rises. A frame that ``rst_n`` overlaps is ignored to its end, even
 where its remaining bits would form a whole frame, because the slave stays
-in reset until the core has seen ``spi_csn`` high again.
+in reset until the core has seen ``spi_csn`` high again. A frame whose
+``spi_csn`` falls less than 30 ns before ``rst_n`` rises may also be
+carried out.
 
 =======  =====  =====================================================
 Frame    Bits   Content
@@ -555,9 +585,9 @@ Status
 ~~~~~~
 
 The status forms ``rtr_status_t``. Everything except ``EVENTS_HELD``, the
-memory test's ``MBIST_STATUS`` and ``MBIST_FAIL`` and the settings is reset
-by a core reset, and the flush of a restart clears the
-values marked F.
+memory test's ``MBIST_STATUS`` and ``MBIST_FAIL`` and the settings is
+reset to 0 by a core reset, and the flush of a restart clears the values
+marked F.
 
 =========  ======================  ======  ===================================
 Address    Register, bits          Access  Field
@@ -604,12 +634,16 @@ Reset                    Effect
 ``rst_n`` low            Everything is reset asynchronously. After release
                          the SPI slave stays in reset until the core has
                          seen ``spi_csn`` high, so a frame cut by the reset
-                         is ignored. The timeline then restarts.
+                         is ignored (*SPI* gives the one exception). The
+                         timeline then restarts.
 core soft reset          The core datapath (everything but the register
                          file, the SPI slave and the event domain) is held
                          in reset for 16 cycles, and the status is reset.
                          Settings keep their values. The event side holds
-                         off events meanwhile (``EVENTS_HELD``). A result
+                         off events meanwhile, for 21 ticks
+                         (``EVENTS_HELD``), or 20 where ``evt_clk`` rises
+                         just after ``core_clk``, within the delay of the
+                         reset from one domain into the other. A result
                          packet in progress is cut. The timeline then
                          restarts, and the NCO waits for a new load.
 ``evt_soft_reset`` = 1   The event domain is held in reset while the bit
@@ -646,7 +680,9 @@ two lanes detect at one strobe             lowest lane number wins
 SPI write and core set of a W1C flag       the set wins
 SPI write and any other core update        none exist, settings are written
                                            only by SPI
-range and marker packet in one cycle       range packet first
+range and marker packet waiting            the one ready first goes first,
+                                           range first if both became
+                                           ready in one cycle
 received marker during histogram clear     dropped and counted
 event in the first cycle after a reset     held off or discarded, counted
 memory test start during a run             not accepted, ``rejected`` set,
@@ -659,9 +695,6 @@ read of ``MBIST_STATUS`` during a run      the value of one core cycle
 
 Memory test
 -----------
-
-The memory test and its registers belong to release 1.3. The RTL of
-release 1.2, which is the current one, has none of them.
 
 The memory test writes and reads all six SRAM macros through their
 functional pins, at the core clock, in the functional mode. Software starts
@@ -834,9 +867,11 @@ With ``test_mode`` high every register takes its group's scan clock in
 place of ``core_clk``, ``evt_clk`` or ``spi_sclk``, and ``rst_n`` resets
 every domain directly, without the reset synchronisers. The SPI slave is
 then clocked by ``scan_clk0`` and reset by ``rst_n`` alone, so ``spi_csn``
-does not clear it, and ``spi_miso`` changes on the rising edge. With
-``scan_en`` low and the four scan clocks run in phase, the core works as in
-the functional mode, cycle for cycle (the ``test_clocks`` run).
+does not clear it, and ``spi_miso`` changes on the rising edge. The slave
+then counts bits from the first ``scan_clk0`` rising edge after ``rst_n``
+rises, whatever ``spi_csn`` does, so it takes one frame per ``rst_n``
+pulse. With ``scan_en`` low and the four scan clocks run in phase, the core
+works as in the functional mode, cycle for cycle (the ``test_clocks`` run).
 
 Verification
 ------------

@@ -99,10 +99,15 @@ strobes after it, and a change it decides at strobe ``n`` applies from
 count ``n + 2``, which gives the lanes a cycle to take the new offset before
 the first photon of that count arrives. Same-strobe detections go through a
 priority encoder, lowest lane first. The slot period
-``floor(SYMBOL_PERIOD / S)`` comes from a serial divider that runs again
-whenever ``SYMBOL_PERIOD`` or ``guard_slots`` changes. The received marker
-epoch is then a 6 by 32-bit product added to the stored epoch of the
-previous strobe.
+``floor(64 * SYMBOL_PERIOD / S)``, in 1/64 of a fine step, comes from a
+serial divider with two quotient bits a cycle, which takes 19 cycles after
+every NCO load and every change of ``guard_slots``. A load's first marker
+epoch comes later than that, and after a change of ``guard_slots`` the
+bank stays idle until the division is done. The received marker epoch is
+then a 6 by 34-bit product, less its six fraction bits, added to the
+stored epoch of the previous strobe. With the fraction bits the product
+for any lane offset ``o`` (below 64 slots) falls short of
+``floor(o * SYMBOL_PERIOD / S)`` by at most one fine step.
 
 sched_store
 ~~~~~~~~~~~
@@ -112,8 +117,11 @@ Four single-port 1024x64 banks hold the schedule, index ``i`` in bank
 ``j / 4 + 1`` to the banks below ``j mod 4`` and row ``j / 4`` to the
 rest. Read data reach the range matcher two cycles after the request: one
 cycle in the macro and one in the register at its pins. A four-entry write
-buffer holds markers that arrive during a search. The write count is kept
-as a 12-bit head and a flag for 4,096 or more entries.
+buffer holds markers that arrive during a search and writes them in cycles
+without a read. So that back-to-back searches leave it such a cycle, the
+range matcher starts a waiting marker's walk a cycle after the last read
+of the search before while the buffer holds an entry. The write count is
+kept as a 12-bit head and a flag for 4,096 or more entries.
 
 range_match
 ~~~~~~~~~~~
