@@ -99,12 +99,12 @@
     "plusargs": [
       "+test=mbist_faults,smoke",
       "+test=workload",
-      "+test=search_run42",
+      "+test=search_run42,marker_epoch",
       "+test=search_window_all",
-      "+test=search_buffer,marker_pairs",
-      "+test=low_rate_dark",
+      "+test=search_buffer,marker_pairs,sched_spacing",
+      "+test=low_rate_dark,result_flood",
       "+test=demap_fast,mbist",
-      "+test=sweep",
+      "+test=sweep,frame_change",
       "+test=evt_reset",
       "+test=core_reset",
       "+test=spi_cases,test_clocks",

@@ -222,8 +222,14 @@ package rtr_model_pkg;
       return phase_init + rate * (tick - load_tick);
     endfunction
 
-    function u64 slot_period();
-      return symbol_period / u64'(slots);
+    // Slot period in 1/64 fine steps
+    function u64 fine_slot_period();
+      return (symbol_period << 6) / u64'(slots);
+    endfunction
+
+    // Fine steps from B(m + 1) to the end of lane symbol m at offset o
+    function u64 offset_steps(int offset);
+      return (u64'(offset) * fine_slot_period()) >> 6;
     endfunction
 
     function u64 first_strobe();
@@ -301,6 +307,11 @@ package rtr_model_pkg;
     int base;
   } base_change_t;
 
+  typedef struct {
+    u64 strobe;
+    int frame_symbols;
+  } frame_change_t;
+
   class rtr_corr_model;
     rtr_nco_model nco;
     int num_lanes;
@@ -314,6 +325,7 @@ package rtr_model_pkg;
 
     int history[][MARKER_SYMBOLS];
     base_change_t changes[$];
+    frame_change_t frame_changes[$];
     bit void_symbol[u64];
     marker_t markers[$];
     int latest_base;
@@ -378,6 +390,23 @@ package rtr_model_pkg;
         end
       end
       return (photons == 1) ? value : -1;
+    endfunction
+
+    // A FRAME_SYMBOLS write that reaches the bank at the given strobe
+    function void change_frame(u64 strobe, int value);
+      frame_change_t change;
+      change.strobe = strobe;
+      change.frame_symbols = value;
+      frame_changes.push_back(change);
+    endfunction
+
+    function int frame_at(u64 strobe);
+      int value;
+      value = frame_symbols;
+      foreach (frame_changes[i])
+        if (frame_changes[i].strobe <= strobe)
+          value = frame_changes[i].frame_symbols;
+      return value;
     endfunction
 
     function int base_for(u64 lane_symbol);
@@ -474,7 +503,7 @@ package rtr_model_pkg;
           marker.lane = winner;
           marker.offset = (base + winner) % slots;
           marker.base = base;
-          marker.epoch = (nco.boundary_epoch(lane_symbol + 1) + u64'(marker.offset) * nco.slot_period()) & MASK_60;
+          marker.epoch = (nco.boundary_epoch(lane_symbol + 1) + nco.offset_steps(marker.offset)) & MASK_60;
           markers.push_back(marker);
           detected_base[strobe] = base;
         end
@@ -486,7 +515,7 @@ package rtr_model_pkg;
           last_acted = strobe;
           decide(strobe, detected_base[strobe - DETECTION_DELAY_STROBES]);
         end else if (locked) begin
-          if (strobe - last_acted == u64'(2 * frame_symbols)) begin
+          if (strobe - last_acted >= u64'(2 * frame_at(strobe))) begin
             locked = 0;
             dwell = 0;
             dwell_start = strobe + CHANGE_LEAD_STROBES;
@@ -494,8 +523,8 @@ package rtr_model_pkg;
           end
         end else begin
           u64 length;
-          length = u64'(frame_symbols) + ((dwell == dwells - 1) ? u64'(SWEEP_WAIT_SYMBOLS) : 0);
-          if (strobe + CHANGE_LEAD_STROBES == dwell_start + length) begin
+          length = u64'(frame_at(strobe)) + ((dwell == dwells - 1) ? u64'(SWEEP_WAIT_SYMBOLS) : 0);
+          if (strobe + CHANGE_LEAD_STROBES >= dwell_start + length) begin
             dwell = (dwell + 1) % dwells;
             dwell_start = strobe + CHANGE_LEAD_STROBES;
             decide(strobe, (dwell * num_lanes) % slots);

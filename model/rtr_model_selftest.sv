@@ -120,9 +120,16 @@ module rtr_model_selftest;
     check("marker lane symbol", bank.markers[0].lane_symbol, 40);
     check("marker lane", bank.markers[0].lane, 5);
     check("marker strobe", bank.markers[0].strobe, 42);
-    check("slot period", nco.slot_period(), 819);
-    check("received marker epoch", bank.markers[0].epoch, 1164 * 4096 + 5 * 819);
+    check("slot period in 1/64 steps", nco.fine_slot_period(), 52428);
+    check("received marker epoch", bank.markers[0].epoch, 1164 * 4096 + 4095);
     check("acquisition locked", bank.locked, 0);
+
+    // S = 63 and a period of 63 x 178 + 62: at offset 52 the lane symbol
+    // ends 9,307.2 fine steps after the boundary, at 62 after 11,097.1
+    nco = new(0, 1560144204, 11276, 1000, 47);
+    check("slot period of 11,276 / 63 in 1/64 steps", nco.fine_slot_period(), 11454);
+    check("offset 52 of 63", nco.offset_steps(52), 9306);
+    check("offset 62 of 63", nco.offset_steps(62), 11096);
 
     // A marker cut by an offset change is whole in the next sweep
     nco = new(0, 64'h4000_0000, 16384, 1000, 48);
@@ -138,6 +145,24 @@ module rtr_model_selftest;
     check("cut marker, locked", bank.locked, 1);
     check("change to base 16", bank.changes[1].count, 67);
     check("wait after the last dwell", bank.changes[4].count, 291);
+
+    // A lowered FRAME_SYMBOLS ends the lock and the dwell under way at once
+    nco = new(0, 64'h4000_0000, 16384, 1000, 4);
+    bank = new(nco, 8, 4, 1000, 28, TEST_PATTERN);
+    bank.add_marker(40, 3);
+    bank.change_frame(400, 100);
+    bank.run(nco.first_strobe(), 700);
+    check("lowered frame, detections", bank.markers.size(), 1);
+    check("lowered frame, unlocked", bank.locked, 0);
+    check("lowered frame, first dwell after the lock", bank.changes[1].decided_at, 500);
+    check("lowered frame, its base", bank.changes[1].base, 8);
+    check("lowered frame, second dwell", bank.changes[2].decided_at, 600);
+    bank = new(nco, 8, 4, 4000, 33, TEST_PATTERN);
+    bank.change_frame(600, 200);
+    bank.run(nco.first_strobe(), 1100);
+    check("lowered frame in a dwell, change", bank.changes[1].decided_at, 600);
+    check("lowered frame in a dwell, next", bank.changes[2].decided_at, 800);
+    check("lowered frame in a dwell, last", bank.changes[3].decided_at, 1032);
 
     // Sweep length in marker periods
     check("sweep 16 lanes, G 4", sweep_periods(16, 4), 2);

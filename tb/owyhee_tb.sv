@@ -342,9 +342,14 @@ module owyhee_tb;
   longint marker_seen[int];
   int packets_checked = 0;
   int late_packets = 0;
+  u64 marker_epoch_seen[int];
   longint readout_gap[$];
   int readout_search_cycles[$];
   u64 readout_wait[$];
+
+  // Packets kept for the run itself to judge, in place of the scoreboard
+  bit collect = 0;
+  received_t collected[$];
 
   function automatic void expect_segment(segment seg);
     int base;
@@ -380,6 +385,10 @@ module owyhee_tb;
     bit same;
     string kind;
     kind = (packet.kind == PACKET_MARKER) ? "marker" : "range";
+    if (collect) begin
+      collected.push_back(packet);
+      return;
+    end
     if (packet.kind == PACKET_MARKER && marker_queue.size() != 0)
       wanted = marker_queue.pop_front();
     else if (packet.kind == PACKET_RANGE && range_queue.size() != 0)
@@ -402,9 +411,11 @@ module owyhee_tb;
       late_packets++;
     end
 
-    if (packet.kind == PACKET_MARKER)
+    if (packet.kind == PACKET_MARKER) begin
       marker_seen[wanted.marker] = packet.tick;
-    else if (marker_seen.exists(wanted.marker))
+      if (packet.words.size() == 11)
+        marker_epoch_seen[wanted.marker] = {packet.words[4][11:0], packet.words[3], packet.words[2], packet.words[1]};
+    end else if (marker_seen.exists(wanted.marker))
       readout_gap.push_back(packet.tick - marker_seen[wanted.marker]);
   endfunction
 
@@ -458,6 +469,7 @@ module owyhee_tb;
     s.dropped = seg.dropped;
     s.stalls = seg.stalls;
     s.overflows = seg.overflows;
+    s.packets_dropped = 0;
     s.last_cycles = (seg.searches.size() == 0) ? 0 : seg.searches[$].cycles;
     s.offset_count = seg.estimator.count;
     s.last_epoch = seg.last_marker_epoch();
@@ -501,7 +513,7 @@ module owyhee_tb;
     expect_reg(ADDR_SEARCH_STALLS, 16'(s.stalls), "SEARCH_STALLS");
     expect_reg(ADDR_SCHED_OVERFLOWS, 16'(s.overflows), "SCHED_OVERFLOWS");
     expect_reg(ADDR_LAST_SEARCH_CYCLES, 16'(s.last_cycles), "LAST_SEARCH_CYCLES");
-    expect_reg(ADDR_PACKETS_DROPPED, 16'd0, "PACKETS_DROPPED");
+    expect_reg(ADDR_PACKETS_DROPPED, 16'(s.packets_dropped), "PACKETS_DROPPED");
     expect_reg(ADDR_OFFSET_COUNT, 16'(s.offset_count), "OFFSET_COUNT");
     expect_wide(ADDR_LAST_MARKER_EPOCH, 4, s.last_epoch, "LAST_MARKER_EPOCH");
     expect_wide(ADDR_OFFSET_SUM, 3, s.offset_sum, "OFFSET_SUM");
@@ -536,7 +548,7 @@ module owyhee_tb;
   endfunction
 
   function automatic u64 received_tick(segment seg, u64 last_symbol, int offset);
-    return epoch_coarse(seg.nco.boundary_epoch(last_symbol + 1) + u64'(offset) * seg.nco.slot_period());
+    return epoch_coarse(seg.nco.boundary_epoch(last_symbol + 1) + seg.nco.offset_steps(offset));
   endfunction
 
   function automatic bit in_marker(u64 symbol, u64 ends[$]);
@@ -612,7 +624,7 @@ module owyhee_tb;
     foreach (tests[i])
       case (tests[i])
         "workload": watchdog_us += 800.0;
-        "evt_reset", "core_reset", "timeline_slip", "sweep", "search_window_all": watchdog_us += 600.0;
+        "evt_reset", "core_reset", "timeline_slip", "sweep", "search_window_all", "frame_change": watchdog_us += 600.0;
         "mbist", "mbist_faults", "mbist_full": watchdog_us += 1500.0;
         default: watchdog_us += 400.0;
       endcase
@@ -649,6 +661,10 @@ module owyhee_tb;
         "mbist": test_mbist();
         "mbist_faults": test_mbist_faults();
         "mbist_full": test_mbist_full();
+        "result_flood": test_result_flood();
+        "sched_spacing": test_sched_spacing();
+        "marker_epoch": test_marker_epoch();
+        "frame_change": test_frame_change();
         default: fail($sformatf("no run named %s", tests[i]));
       endcase
     finish();

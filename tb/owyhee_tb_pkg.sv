@@ -266,6 +266,7 @@ package owyhee_tb_pkg;
     int          dropped;
     int          stalls;
     int          overflows;
+    int          packets_dropped;
     int          last_cycles;
     int          offset_count;
     u64          last_epoch;
@@ -498,7 +499,7 @@ package owyhee_tb_pkg;
         while (busy && busy_end <= detected) begin
           busy = 0;
           if (waiting >= 0) begin
-            busy_end = run_search(model, waiting, busy_end, tx_tick, tx_epoch, next_tx, overhead, intake, keep,
+            busy_end = run_search(model, waiting, busy_end, 1, tx_tick, tx_epoch, next_tx, overhead, intake, keep,
                                   signature);
             busy = 1;
             waiting = -1;
@@ -511,8 +512,8 @@ package owyhee_tb_pkg;
           drops++;
           signature = {signature, $sformatf(" clear:%0d", i)};
         end else if (!busy) begin
-          busy_end = run_search(model, i, detected + start_delay, tx_tick, tx_epoch, next_tx, overhead, intake, keep,
-                                signature);
+          busy_end = run_search(model, i, detected + start_delay, 0, tx_tick, tx_epoch, next_tx, overhead, intake,
+                                keep, signature);
           busy = 1;
         end else if (waiting < 0) begin
           waiting = i;
@@ -525,9 +526,9 @@ package owyhee_tb_pkg;
         dropped = drops;
     endfunction
 
-    function u64 run_search(rtr_range_model model, int marker, u64 start, ref u64 tx_tick[$], ref u64 tx_epoch[$],
-                            ref int next_tx, input u64 overhead, input u64 intake, input bit keep,
-                            inout string signature);
+    function u64 run_search(rtr_range_model model, int marker, u64 start, bit waited, ref u64 tx_tick[$],
+                            ref u64 tx_epoch[$], ref int next_tx, input u64 overhead, input u64 intake,
+                            input bit keep, inout string signature);
       search_t found;
       range_t result;
       bit readout;
@@ -537,21 +538,28 @@ package owyhee_tb_pkg;
       int cycles;
       u64 finish;
 
-      while (next_tx < tx_tick.size() && tx_tick[next_tx] + intake <= start) begin
-        model.add_marker(tx_epoch[next_tx]);
-        next_tx++;
-      end
-      readout = model.marker(bank.markers[marker].epoch, found, result);
-
-      // The buffer drains one entry a cycle between searches. Writes that
-      // meet the walk wait in it, and each that finds it full steals one
-      // walk cycle.
+      // The buffer drains one entry a cycle between searches. A waiting
+      // marker's walk starts a cycle late while the buffer holds an entry,
+      // which then drains in that cycle.
       while (buffer_tx < tx_tick.size() && tx_tick[buffer_tx] + intake < start) begin
         buffered++;
         buffer_tx++;
       end
       if (start > buffered_at)
         buffered = (u64'(buffered) > start - buffered_at) ? buffered - int'(start - buffered_at) : 0;
+      if (waited && buffered > 0) begin
+        start++;
+        buffered--;
+      end
+
+      while (next_tx < tx_tick.size() && tx_tick[next_tx] + intake <= start) begin
+        model.add_marker(tx_epoch[next_tx]);
+        next_tx++;
+      end
+      readout = model.marker(bank.markers[marker].epoch, found, result);
+
+      // Writes that meet the walk wait in the buffer, and each that finds
+      // it full steals one walk cycle
       stolen = 0;
       while (buffer_tx < tx_tick.size() && tx_tick[buffer_tx] + intake < start + u64'(found.cycles + stolen)) begin
         if (buffered < WRITE_BUFFER_DEPTH)

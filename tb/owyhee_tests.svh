@@ -31,6 +31,14 @@
       fail($sformatf("FLAGS 0x%04h after the load tick, expected the NCO running", flags));
   endtask
 
+  // The chip's counters start again at power-up, while the driver's run on
+  // from any run before this one in the same simulation
+  task automatic clear_event_counts();
+    u_events.photons = 0;
+    u_events.markers = 0;
+    u_events.errors = 0;
+  endtask
+
   task automatic summary(segment seg);
     $display("%s: %0d detections, %0d searches, %0d dropped, %0d stalls, longest search %0d cycles", seg.name,
              seg.detections(), seg.searches.size(), seg.dropped, seg.stalls, seg.longest);
@@ -329,8 +337,8 @@
     geometry = new("geometry", s, 8);
     geometry.first_tick = now();
     frame_ends(geometry, 8, 160, ends);
-    received[0] = geometry.nco.boundary_epoch(ends[0] + 1) + u64'(offset) * geometry.nco.slot_period();
-    received[1] = geometry.nco.boundary_epoch(ends[1] + 1) + u64'(offset) * geometry.nco.slot_period();
+    received[0] = geometry.nco.boundary_epoch(ends[0] + 1) + geometry.nco.offset_steps(offset);
+    received[1] = geometry.nco.boundary_epoch(ends[1] + 1) + geometry.nco.offset_steps(offset);
 
     // 100 transmit markers 24 ticks apart, before any photon
     block_first = epoch_coarse(received[0]) - 2700;
@@ -641,12 +649,7 @@
     plan = new;
     offset = 1;
     power_up();
-
-    // The chip's counters start again here, while the driver's run on from
-    // any run before this one in the same simulation
-    u_events.photons = 0;
-    u_events.markers = 0;
-    u_events.errors = 0;
+    clear_event_counts();
     enable_intake();
     calibrate();
 
@@ -683,7 +686,7 @@
     // One transmit marker 200.5 ticks ahead of each frame's first marker,
     // which its pair partner sees 8 ticks further
     foreach (frames[k]) begin
-      epoch = seg.nco.boundary_epoch(frames[k] + 1) + u64'(offset) * seg.nco.slot_period() - 200 * 4096 - 2048;
+      epoch = seg.nco.boundary_epoch(frames[k] + 1) + seg.nco.offset_steps(offset) - 200 * 4096 - 2048;
       if (plan.busy(epoch_coarse(epoch))) begin
         $display("ERROR plan marker_pairs: tick %0d is taken", epoch_coarse(epoch));
         plan_errors++;
@@ -1740,4 +1743,394 @@
     if (echo[15:0] !== 16'd0)
       fail($sformatf("EVENTS_HELD reads %0d after rst_n in capture, with events offered only while it was low",
                      echo[15:0]));
+  endtask
+
+  function automatic bit same_words(logic [15:0] got[$], logic [15:0] wanted[$]);
+    if (got.size() != wanted.size())
+      return 0;
+    foreach (got[i])
+      if (got[i] !== wanted[i])
+        return 0;
+    return 1;
+  endfunction
+
+  // One flood phase: marker pattern 0, threshold 28 and a photon in slot 0
+  // of every symbol, so that lane 0 detects at every strobe once 28
+  // symbols have closed. Every packet sent must be one of the model's, in
+  // order, and every other detection counted in PACKETS_DROPPED.
+  task automatic flood(real ticks_per_symbol, int symbols, string name);
+    random_source random;
+    settings_t s;
+    traffic plan;
+    segment seg;
+    u64 first;
+    u64 last;
+    int next;
+    int sent;
+    logic [15:0] detections;
+    logic [15:0] dropped;
+    status_t expected;
+
+    random = new(64'hF100D);
+    plan = new;
+    power_up();
+    clear_event_counts();
+    enable_intake();
+    calibrate();
+
+    s = current;
+    s.acq_enable = 1;
+    s.result_enable = 1;
+    s.nco_rate = rate_for(ticks_per_symbol);
+    s.symbol_period = period_for(s.nco_rate);
+    s.nco_load_tick = load_tick_after(s, 2, 400);
+
+    seg = new(name, s, 8);
+    seg.first_tick = now();
+    first = seg.nco.first_strobe() + 2;
+    last = first + u64'(symbols) - 1;
+    for (u64 symbol = first; symbol <= last; symbol++)
+      if (!place_symbol(plan, seg.nco, symbol, 0, 0, random.below(4))) begin
+        $display("ERROR plan %s: no room for symbol %0d", name, symbol);
+        plan_errors++;
+      end
+    seg.last_tick = epoch_coarse(seg.nco.boundary_epoch(last + 10));
+    seg.predict(plan);
+    if (seg.detections() < symbols - MARKER_SYMBOLS) begin
+      $display("ERROR plan %s: %0d detections in %0d symbols", name, seg.detections(), symbols);
+      plan_errors++;
+    end
+    offer(plan);
+
+    collect = 1;
+    load_and_start(s);
+    wait_tick(seg.last_tick + 200);
+    collect = 0;
+
+    next = 0;
+    sent = 0;
+    foreach (collected[i]) begin
+      bit found;
+      if (collected[i].kind != PACKET_MARKER) begin
+        fail($sformatf("%s: range packet with range_enable clear:%s", name, words_text(collected[i].words)));
+        continue;
+      end
+      found = 0;
+      while (!found && next < seg.marker_packets.size()) begin
+        found = same_words(collected[i].words, seg.marker_packets[next].words);
+        next++;
+      end
+      if (!found)
+        fail($sformatf("%s: marker packet %0d is not one of the detections after the one before:%s", name, sent,
+                       words_text(collected[i].words)));
+      sent++;
+    end
+    collected.delete();
+
+    reg_read(ADDR_DETECTIONS, detections);
+    reg_read(ADDR_PACKETS_DROPPED, dropped);
+    $display("%s: %0d detections, %0d marker packets sent, %0d dropped", name, detections, sent, dropped);
+    if (sent + int'(dropped) != int'(detections))
+      fail($sformatf("%s: %0d marker packets sent and %0d dropped, but %0d detections", name, sent, dropped,
+                     detections));
+
+    expected = status_of(seg);
+    expected.packets_dropped = seg.detections() - sent;
+    check_status(expected, seg);
+  endtask
+
+  // result_flood: a detection at every strobe, one and 1.3 ticks apart
+  task automatic test_result_flood();
+    flood(1.0, 300, "result_flood at one tick");
+    flood(1.3, 300, "result_flood at 1.3 ticks");
+  endtask
+
+  // sched_spacing: transmit markers exactly 260 cycles apart while a marker
+  // waits behind every search, so that the searches run back to back
+  task automatic test_sched_spacing();
+    random_source random;
+    settings_t s;
+    traffic plan;
+    segment seg;
+    u64 ends[$];
+    u64 tick;
+    int offset;
+    int chained;
+    int polls;
+    logic [15:0] value;
+
+    random = new(64'h5C4E);
+    plan = new;
+    offset = 1;
+    power_up();
+    clear_event_counts();
+    enable_intake();
+    calibrate();
+
+    // Half a symbol per tick and 64-symbol frames give a marker every 128
+    // cycles, and a window far from every entry gives searches without hits
+    s = ranging(random, 2.0, 64);
+    s.window_start = make_epoch(u64'(1) << 40, 0);
+    s.nco_load_tick = load_tick_after(s, 2, 400);
+
+    seg = new("sched_spacing", s, 8);
+    seg.first_tick = now();
+    frame_ends(seg, 40, 64, ends);
+    seg.last_tick = epoch_coarse(seg.nco.boundary_epoch(ends[$] + 10));
+    tick = received_tick(seg, ends[0], offset) - 780;
+    while (tick + 20 < seg.last_tick) begin
+      plan.tx_marker(tick, random.below(4096));
+      tick += 260;
+    end
+    far_end(plan, seg, offset, ends, ends[$] + 8, 0, random);
+    seg.predict(plan);
+
+    chained = 0;
+    for (int i = 1; i < seg.searches.size(); i++)
+      if (seg.searches[i].start_lo <= seg.searches[i-1].start_lo + 257)
+        chained++;
+    if (seg.detections() != 40 || chained < 15 || seg.dropped == 0 || seg.overflows != 0 || seg.longest != 256) begin
+      $display("ERROR plan sched_spacing: %0d detections, %0d searches back to back, %0d dropped, %0d overflows",
+               seg.detections(), chained, seg.dropped, seg.overflows);
+      plan_errors++;
+    end
+    expect_segment(seg);
+    offer(plan);
+
+    load_and_start(s);
+    polls = 0;
+    while (now() < seg.last_tick) begin
+      reg_read(ADDR_LAST_SEARCH_CYCLES, value);
+      polls++;
+      if (value != 16'd0 && value != 16'd256)
+        fail($sformatf("LAST_SEARCH_CYCLES reads %0d with transmit markers 260 cycles apart", value));
+    end
+    expect_reg(ADDR_SCHED_OVERFLOWS, 16'd0, "SCHED_OVERFLOWS with transmit markers 260 cycles apart");
+    drain(3000);
+    summary(seg);
+    $display("sched_spacing: %0d of %0d searches back to back, %0d polls", chained, seg.searches.size(), polls);
+    check_status(status_of(seg), seg);
+  endtask
+
+  // marker_epoch: S = 63 and a symbol period 62 fine steps past a multiple
+  // of S, with the far end's markers at lane offsets 52 and 62
+  task automatic test_marker_epoch();
+    random_source random;
+    settings_t s;
+    traffic plan;
+    segment seg;
+    segment previous;
+    u64 ends[$];
+    int offsets[2] = '{52, 62};
+    int first_id;
+    int detections;
+    status_t expected;
+
+    random = new(64'h3F0E);
+    power_up();
+    clear_event_counts();
+    enable_intake();
+    calibrate();
+
+    s = current;
+    s.acq_enable = 1;
+    s.result_enable = 1;
+    s.guard_slots = 47;
+    s.frame_symbols = 64;
+    s.marker_pattern = random_pattern(random, 16);
+    s.symbol_period = 11276;
+    s.nco_rate = ((u64'(1) << 44) + s.symbol_period / 2) / s.symbol_period;
+    previous = null;
+    detections = 0;
+
+    foreach (offsets[n]) begin
+      if (previous != null) begin
+        s.acq_enable = 0;
+        apply(s);
+        s.acq_enable = 1;
+      end
+      s.nco_load_tick = load_tick_after(s, 2, 400);
+      plan = new;
+      seg = new($sformatf("marker_epoch at offset %0d", offsets[n]), s, 8);
+      seg.first_tick = now();
+      if (previous != null)
+        seg.estimator = previous.estimator;
+
+      // The sweep reaches offsets 48 to 55 in its seventh dwell and 56 to 62
+      // in its eighth
+      frame_ends(seg, 9, 64, ends);
+      far_end(plan, seg, offsets[n], ends, ends[$] + 8, 50, random);
+      seg.last_tick = epoch_coarse(seg.nco.boundary_epoch(ends[$] + 10));
+      seg.predict(plan);
+      if (seg.detections() < 2) begin
+        $display("ERROR plan marker_epoch: %0d detections at offset %0d", seg.detections(), offsets[n]);
+        plan_errors++;
+      end
+      foreach (seg.bank.markers[i]) begin
+        bit listed;
+        listed = 0;
+        foreach (ends[k])
+          listed |= seg.bank.markers[i].lane_symbol == ends[k];
+        if (seg.bank.markers[i].offset != offsets[n] || !listed) begin
+          $display("ERROR plan marker_epoch: detection at lane symbol %0d, offset %0d", seg.bank.markers[i].lane_symbol,
+                   seg.bank.markers[i].offset);
+          plan_errors++;
+        end
+      end
+      first_id = marker_ids;
+      expect_segment(seg);
+      offer(plan);
+      load_and_start(s);
+      wait_tick(seg.last_tick);
+      drain(2000);
+
+      // R within one fine step of the lane symbol's end, floor(o * P / S)
+      // after B(m + 1)
+      foreach (seg.bank.markers[i]) begin
+        u64 end_epoch;
+        longint difference;
+        end_epoch = seg.nco.boundary_epoch(seg.bank.markers[i].lane_symbol + 1) +
+                    u64'(offsets[n]) * s.symbol_period / u64'(symbol_slots(s.guard_slots));
+        if (!marker_epoch_seen.exists(first_id + i))
+          continue;
+        difference = longint'(marker_epoch_seen[first_id + i]) - longint'(end_epoch);
+        if (difference < -1 || difference > 1)
+          fail($sformatf("R of the marker ending at lane symbol %0d, offset %0d, lies %0d fine steps from its end",
+                         seg.bank.markers[i].lane_symbol, offsets[n], difference));
+      end
+      summary(seg);
+      detections += seg.detections();
+      previous = seg;
+    end
+
+    expected = status_of(seg);
+    expected.detections = detections;
+    check_status(expected, seg);
+  endtask
+
+  // SWEEP_BASE against the base that the model has decided by the time the
+  // read samples it, about 88 ticks after the read starts
+  task automatic expect_base(segment seg, int wanted, string label);
+    u64 count;
+    int base;
+    logic [15:0] value;
+    count = seg.nco.phase_at(now() + 88) >> 32;
+    void'(seg.locked_at(now() + 88));
+    base = -1;
+    foreach (seg.bank.changes[i])
+      if (seg.bank.changes[i].decided_at <= count)
+        base = seg.bank.changes[i].base;
+    if (base != wanted) begin
+      $display("ERROR plan %s: the model decides base %0d by strobe %0d, %s", seg.name, base, count, label);
+      plan_errors++;
+    end
+    reg_read(ADDR_SWEEP_BASE, value);
+    if (value != 16'(wanted))
+      fail($sformatf("SWEEP_BASE reads %0d %s, expected %0d", value, label, wanted));
+  endtask
+
+  // A FRAME_SYMBOLS write reaches the bank about 15 ticks before its task
+  // returns
+  task automatic lower_frame(segment seg, ref settings_t s, input int frame_symbols);
+    s.frame_symbols = frame_symbols;
+    apply(s);
+    seg.bank.change_frame(seg.nco.phase_at(now() - 15) >> 32, frame_symbols);
+  endtask
+
+  // frame_change: FRAME_SYMBOLS lowered below the count already passed, in
+  // a lock and in a dwell, ends that lock or dwell at once
+  task automatic test_frame_change();
+    random_source random;
+    settings_t s;
+    traffic plan;
+    segment seg;
+    u64 ends[$];
+    u64 written;
+    logic [15:0] value;
+
+    random = new(64'hF5A3);
+    plan = new;
+    power_up();
+    clear_event_counts();
+    enable_intake();
+    calibrate();
+
+    // Locked on one marker with FRAME_SYMBOLS 1,000, then silence
+    s = current;
+    s.acq_enable = 1;
+    s.result_enable = 1;
+    s.frame_symbols = 1000;
+    s.marker_pattern = random_pattern(random, 16);
+    s.nco_rate = rate_for(1.0);
+    s.symbol_period = period_for(s.nco_rate);
+    s.nco_load_tick = load_tick_after(s, 2, 400);
+    seg = new("frame_change in a lock", s, 8);
+    seg.first_tick = now();
+    frame_ends(seg, 1, 1000, ends);
+    far_end(plan, seg, 1, ends, ends[0] + 8, 50, random);
+    seg.last_tick = epoch_coarse(seg.nco.boundary_epoch(ends[0] + 10));
+    seg.predict(plan);
+    if (seg.detections() != 1) begin
+      $display("ERROR plan frame_change: %0d detections", seg.detections());
+      plan_errors++;
+    end
+    expect_segment(seg);
+    offer(plan);
+    load_and_start(s);
+
+    wait_tick(epoch_coarse(seg.nco.boundary_epoch(ends[0] + 300)));
+    reg_read(ADDR_FLAGS, value);
+    if (value[FLAG_ACQ_LOCKED] !== 1'b1)
+      fail("acq_locked clear 300 symbols after the detection with FRAME_SYMBOLS 1,000");
+    lower_frame(seg, s, 100);
+    written = now();
+    reg_read(ADDR_FLAGS, value);
+    if (value[FLAG_ACQ_LOCKED] !== 1'b0)
+      fail($sformatf("acq_locked still set after FRAME_SYMBOLS was lowered to 100, %0d symbols after the detection",
+                     (seg.nco.phase_at(written) >> 32) - ends[0]));
+
+    // The sweep after the lock has dwells of 100, 100 and 132 symbols, so
+    // the second sweep's base 8 holds from about 430 to 530 ticks after
+    // the write
+    if (now() > written + 380) begin
+      $display("ERROR plan frame_change: the flags read ended %0d ticks after the write", now() - written);
+      plan_errors++;
+    end
+    wait_tick(written + 380);
+    expect_base(seg, 8, "in the second sweep of 100-symbol dwells after the lock");
+    drain(1000);
+    summary(seg);
+    check_status(status_of(seg), seg);
+
+    // Sweeping alone at one symbol per tick, dwells of 4,000 symbols
+    plan = new;
+    power_up();
+    clear_event_counts();
+    enable_intake();
+    calibrate();
+    s = current;
+    s.acq_enable = 1;
+    s.frame_symbols = 4000;
+    s.match_threshold = 33;
+    s.nco_rate = rate_for(1.0);
+    s.symbol_period = period_for(s.nco_rate);
+    s.nco_load_tick = load_tick_after(s, 2, 400);
+    seg = new("frame_change in a dwell", s, 8);
+    seg.first_tick = now();
+    seg.last_tick = s.nco_load_tick + 2000;
+    seg.predict(plan);
+    load_and_start(s);
+
+    wait_tick(s.nco_load_tick + 600);
+    expect_base(seg, 0, "about 690 symbols into a dwell of 4,000");
+    lower_frame(seg, s, 200);
+    written = now();
+    expect_base(seg, 8, $sformatf("after FRAME_SYMBOLS was lowered to 200 in a dwell %0d symbols long",
+                                  (seg.nco.phase_at(written) >> 32) - seg.nco.first_strobe() - 2));
+
+    // Dwells of 200, 200 and 232 symbols put the second sweep's base 8
+    // from about 650 to 850 ticks after the write
+    wait_tick(written + 640);
+    expect_base(seg, 8, "in the second sweep of 200-symbol dwells");
+    check_status(status_of(seg), seg);
   endtask
