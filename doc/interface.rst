@@ -888,6 +888,10 @@ workload               one event per cycle for at least 16,384 events with
                        then ``loop_locked`` after errors of 720 and 1,440
                        and after a run of small errors broken by one of 640
 search_run42           a 42-epoch in-window run searched in 256 cycles
+marker_epoch           ``S = 63`` and ``SYMBOL_PERIOD = 11276``, lanes at
+                       offsets 52 and 62, every ``R`` within one fine step
+                       of the end of the lane symbol
+                       (``+test=search_run42,marker_epoch``)
 search_window_all      all 1,024 epochs in the window, exact histogram and
                        stall count, then a burst of 4,200 transmit markers
                        past the schedule's wrap and a bin held at 1,023
@@ -901,12 +905,23 @@ marker_pairs           pairs of markers eight cycles apart, so that a
                        packet and one histogram readout exact, run after
                        search_buffer in the same simulation
                        (``+test=search_buffer,marker_pairs``)
+sched_spacing          transmit markers exactly 260 cycles apart while
+                       searches run back to back, no overflow and 256
+                       cycles a search
+                       (``+test=search_buffer,marker_pairs,sched_spacing``)
 low_rate_dark          low photon rate with long dark stretches, exact
                        received marker epochs
+result_flood           a detection at every strobe, one and 1.3 ticks
+                       apart, marker packets sent plus ``PACKETS_DROPPED``
+                       equal to ``DETECTIONS``
+                       (``+test=low_rate_dark,result_flood``)
 demap_fast             one symbol per tick, exact slots and symbols
 sweep                  sweep length in marker periods, the wait after a
                        failed sweep, detections from lanes whose offset
                        wraps past S
+frame_change           ``FRAME_SYMBOLS`` lowered during a lock and during
+                       a dwell, unlock and next base at the first strobe
+                       past the new length (``+test=sweep,frame_change``)
 evt_reset              event-domain reset in mid-traffic, late ``evt_clk``,
                        an event in the first cycle after release
 core_reset             core soft reset in mid-traffic, an event and an SPI
