@@ -635,7 +635,7 @@ module corr_bank_tb;
     count = 0;
     foreach (rxm_epochs[index]) begin
       foreach (marker_end[j]) begin
-        if (rxm_epochs[index] == EPOCH_W'(nco.boundary_epoch(first_count + u64'(j) + 1) + u64'(offset) * nco.slot_period())) begin
+        if (rxm_epochs[index] == EPOCH_W'(nco.boundary_epoch(first_count + u64'(j) + 1) + nco.offset_steps(offset))) begin
           count++;
         end
       end
@@ -656,7 +656,7 @@ module corr_bank_tb;
 
   function automatic bit received(int end_symbol, int offset);
     foreach (rxm_epochs[index]) begin
-      if (rxm_epochs[index] == EPOCH_W'(nco.boundary_epoch(first_count + u64'(end_symbol) + 1) + u64'(offset) * nco.slot_period())) begin
+      if (rxm_epochs[index] == EPOCH_W'(nco.boundary_epoch(first_count + u64'(end_symbol) + 1) + nco.offset_steps(offset))) begin
         return 1;
       end
     end
