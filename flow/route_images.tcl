@@ -13,8 +13,14 @@ read_def $::env(IMAGE_DEF)
 set out $::env(IMAGE_DIR)
 file mkdir $out
 
-# Edges that global routing left over capacity, as markers
-set ::congestion [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] "Global routing" $::env(IMAGE_CONGESTION)]
+# Edges that global routing left over capacity, as markers. The router
+# writes its report only when some edge ends over capacity.
+set ::congestion ""
+if { [file exists $::env(IMAGE_CONGESTION)] } {
+  set ::congestion [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] "Global routing" $::env(IMAGE_CONGESTION)]
+} else {
+  puts "no congestion report: global routing left no edge over capacity"
+}
 
 # The congestion view shows the estimated wire demand of every net as a heat
 # map, with the edges that global routing left over capacity as markers.
@@ -37,6 +43,8 @@ gui::show [string map [list OUT $out] {
   gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
   gui::set_heatmap RUDY ShowLegend 1
   gui::set_heatmap RUDY rebuild
-  gui::select_marker_category $::congestion
+  if { $::congestion ne "" } {
+    gui::select_marker_category $::congestion
+  }
   save_image -resolution 2.5 OUT/congestion.png
 }] false
