@@ -166,7 +166,8 @@ module owyhee_tb;
     $finish;
   end
 
-  // spi_miso must be low outside a frame once reset has acted
+  // spi_miso must be low outside a frame once reset has acted. In scan
+  // shift its register carries chain data like every other.
   bit miso_check = 0;
   realtime csn_rose = 0;
 
@@ -174,7 +175,8 @@ module owyhee_tb;
     csn_rose = $realtime;
 
   always @(negedge core_clk)
-    if (miso_check && spi_csn === 1'b1 && $realtime - csn_rose > 50.0 && spi_miso !== 1'b0)
+    if (miso_check && !(test_mode === 1'b1 && scan_en === 1'b1) && spi_csn === 1'b1
+        && $realtime - csn_rose > 50.0 && spi_miso !== 1'b0)
       fail($sformatf("spi_miso is %b outside a frame", spi_miso));
 
   // Register access
