@@ -461,18 +461,18 @@ chains each. Chain ``k`` shifts in on ``evt_data[k]`` and out on
 ``scan_clk[k / 2]``. Each group is spread over the whole core, so that
 every shift edge draws on every supply pad. The chain description
 ``doc/scan_chains.txt`` lists every register in shift order, and the
-lengths of the memory test's layout (run 22) are:
+lengths of release 1.3's layout (run 24) are:
 
 =====  =============  ======  ===============  =========
 Group  Clock          Chains  Chain lengths    Registers
 =====  =============  ======  ===============  =========
-0      ``scan_clk0``  0, 1    1,251 and 1,251  2,502
-1      ``scan_clk1``  2, 3    1,251 and 1,251  2,502
-2      ``scan_clk2``  4, 5    1,250 and 1,251  2,501
-3      ``scan_clk3``  6, 7    1,250 and 1,251  2,501
+0      ``scan_clk0``  0, 1    1,252 and 1,253  2,505
+1      ``scan_clk1``  2, 3    1,252 and 1,253  2,505
+2      ``scan_clk2``  4, 5    1,252 and 1,253  2,505
+3      ``scan_clk3``  6, 7    1,252 and 1,252  2,504
 =====  =============  ======  ===============  =========
 
-That is 10,006 registers, so a load or unload takes 1,251 shift cycles.
+That is 10,019 registers, so a load or unload takes 1,253 shift cycles.
 
 ==========  =============  ===========  =========  ======================================
 Mode        ``test_mode``  ``scan_en``  ``rst_n``  Constraints
@@ -541,8 +541,8 @@ the ``capture`` table the inputs change at 0 ns, the outputs are strobed at
 ==================  ===========================================================
 Procedure           Vectors
 ==================  ===========================================================
-``load_unload``     one with ``scan_en`` high and the clocks low, 1,251 shift
-                    vectors, one more with the clocks low (1,253 in all)
+``load_unload``     one with ``scan_en`` high and the clocks low, 1,253 shift
+                    vectors, one more with the clocks low (1,255 in all)
 ``capture_0`` to    inputs forced and outputs measured with ``scan_en`` low,
 ``capture_3``       then one pulse of that group's clock
 ``reset_pulse``     ``rst_n`` low for one period with every clock low, then
@@ -557,39 +557,39 @@ tester compares only the eight scan outputs in shift, and the measured
 outputs in capture. The functional clock pins stay low throughout, and
 ``test_mode`` high.
 
-On the memory test's layout (run 22) the set holds 3,177 patterns: the
-chain test, the reset pattern and 3,175 capture patterns, eight of them
-loads of their own for scan enable faults. That is 3,988,386 vectors,
-159.5 ms at 25 MHz (release 1.2: 2,923 patterns, 140.0 ms). Faults are
+On release 1.3's layout (run 24) the set holds 3,281 patterns: the chain
+test, the reset pattern and 3,279 capture patterns, some of them loads of
+their own for scan enable faults. That is 4,125,470 vectors, 165.0 ms at
+25 MHz (release 1.2: 2,923 patterns, 140.0 ms). Faults are
 single stuck-at-0 and stuck-at-1 on every signal pin of every cell, pads
 and SRAM pins included:
 
 =======================  =========  ===============================================
 Class                    Faults     Examples and reasons
 =======================  =========  ===============================================
-detected                 340,166    13,920 of them by the chain test, 15,586
+detected                 335,857    14,003 of them by the chain test, 15,386
                                     by the reset pattern, the rest in capture
-detected by implication  84,637     shift clocks, the scan path, and scan enable
+detected by implication  85,200     shift clocks, the scan path, and scan enable
                                     faults that a simulation of the chain test shows
-tied                     4,127      tie cells and nets that the test holds
-blocked                  2,084      held by ``test_mode``, ``scan_en`` in capture or
+tied                     4,110      tie cells and nets that the test holds
+blocked                  1,890      held by ``test_mode``, ``scan_en`` in capture or
                                     the functional clock pins
-unused                   158        open outputs and antenna diodes
-redundant                1,111      proven by SAT on the fault's cone
-ATPG-untestable          448        428 ``test_mode`` buffers of the read
-                                    multiplexers, 20 out of reach of one capture
-                                    pulse
-scan can't observe       3,588      844 on the pins and cells that the memory test
-                                    drives and reads, 2,696 tied macro pins and
-                                    their tie cells, 48 clock pins and their last
+unused                   164        open outputs and antenna diodes
+redundant                1,069      proven by SAT on the fault's cone
+ATPG-untestable          444        430 whose test needs a known SRAM output, 14
+                                    out of reach of one capture pulse
+scan can't observe       3,576      840 on the pins that the memory test drives
+                                    and reads, 2,696 tied macro pins and their
+                                    tie cells, 40 clock pins and their last
                                     buffers
-undetected               25         scan enable faults that no pattern was found
-                                    for
-all                      436,344
+undetected               136        132 scan enable faults that no pattern was
+                                    found for, 4 whose search stopped at its
+                                    conflict limit
+all                      432,446
 =======================  =========  ===============================================
 
 Test coverage, the detected faults over all but the tied, blocked, unused
-and redundant ones, is 99.0530%, and fault coverage 97.3550%. The target is
+and redundant ones, is 99.0226%, and fault coverage 97.3663%. The target is
 99%. The SRAM arrays are tested by the memory test (*Memory test*), not by
 these patterns, and the faults that scan can't observe stay in the
 denominator. Faults that only show at speed (each capture is one pulse at

@@ -572,7 +572,9 @@ charges its capacitance at its clock frequency. The IO library gives the
 supply pads no current rating, so each is held against the narrowest
 cross-section of its own metal between bond pad and supply bus. On release
 1.2 the worst element is a Metal1 rail at 0.095 of its limit, the worst
-pad 0.076 and the worst clock trunk 0.037 (run 20).
+pad 0.076 and the worst clock trunk 0.037 (run 20). On release 1.3, over
+the memory test's, the workload's and shift's loads, the worst element is
+a VSS TopVia2 cut at 0.185 of its limit (run 24).
 
 Memory test
 -----------
@@ -654,22 +656,22 @@ observes the hold and slew buffers in front of the pin, and the collar
 nets that synthesis shares between banks. One buffer beside each pin net's
 driver takes the taps moved onto that net, so that their wires load it
 with one input, and slew, capacitance and fanout are repaired once more
-after the move. In run 22, 305 of the 432 taps moved, 245 tap buffers were
-added, and 431 taps ended on their pin's net; ``make gds`` lists the one
-that a final repair buffer separates (``fold_taps.txt``).
+after the move. In run 24, 244 of the 432 taps moved, 188 were already on
+their pin's net, 204 tap buffers were added, and all 432 ended on their
+pin's net; ``make gds`` lists any that a final repair buffer separates
+(``fold_taps.txt``).
 
 What scan then can't observe is the macro pins themselves, the tied-off
 BIST, mask and delay pins with their tie cells, the clock pins, and
 whatever lies between a tap and its pin. The pattern generator counts
 these faults in a category of their own, ``SU``, which it credits as
 detected by no pattern and keeps in the denominator of the test
-coverage. On run 22 that is 3,588 faults: 844 on the pins and buffers
-that the memory test drives and reads (840 macro pins and 4 cells between
-a tap and its pin), 2,696 on the tied pins and their tie cells and 48 on
-the clock pins and their last buffers. Release 1.2 had 7,210 faults
-behind the SRAMs. With them, the test coverage of run 22's patterns is
-99.0530% (fault coverage 97.3550%), and over the faults that scan can
-observe it is 99.8887% (*Production test*).
+coverage. On run 24 that is 3,576 faults: 840 on the macro pins that the
+memory test drives and reads, 2,696 on the tied pins and their tie cells
+and 40 on the clock pins and their last buffers. Release 1.2 had 7,210
+faults behind the SRAMs. With them, the test coverage of run 24's
+patterns is 99.0226% (fault coverage 97.3663%), and over the faults that
+scan can observe it is 99.8624% (*Production test*).
 
 Timing, placement and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -805,19 +807,20 @@ pattern and 2,921 capture patterns, 3,500,024 vectors or 140.0 ms at
 25 MHz, and its worst shift edge changes 50.06% of a group's registers,
 where the chain test's flush is unloaded beside the first load.
 
-On the memory test's layout (run 22) the fault list holds 436,344 faults.
-The patterns reach 99.0530% test coverage and 97.3550% fault coverage.
-Scan can't observe 3,588 faults: 844 on the pins and cells that the memory
-test drives and reads, 2,696 on the tied pins and their tie cells and 48
+On release 1.3's layout (run 24) the fault list holds 432,446 faults.
+The patterns reach 99.0226% test coverage and 97.3663% fault coverage.
+Scan can't observe 3,576 faults: 840 on the macro pins that the memory
+test drives and reads, 2,696 on the tied pins and their tie cells and 40
 on the clock pins and their last buffers. Without them in the denominator
-the coverage would read 99.8887%. Of the scan enable faults, 2,328 show in
-the unload after the reset pattern, 101 in the 16 patterns after it and
-eight in loads of their own; 25 stay undetected (16 register and three
-clock gate test enables stuck at 0, and three ``scan_en`` buffers), since
-with each of them part of a chain keeps or circulates contents from
-before the load, which no pattern that starts from unknown contents
-fixes. The set is the chain test, one reset pattern and 3,175 capture
-patterns, 3,988,386 vectors or 159.5 ms at 25 MHz.
+the coverage would read 99.8624%. Of the scan enable faults, 2,043 show in
+the unload after the reset pattern, 291 in the 16 patterns after it and
+42 in loads of their own; 132 stay undetected (90 of them on the buffers
+and inverters of the ``scan_en`` tree, the rest register and clock gate
+test enables stuck at 0), since with each of them part of a chain keeps
+or circulates contents from before the load, which no pattern that
+starts from unknown contents fixes. Four demapper faults stopped at the
+SAT conflict limit. The set is the chain test, one reset pattern and
+3,279 capture patterns, 4,125,470 vectors or 165.0 ms at 25 MHz.
 
 The patterns do not test the SRAM arrays, which the memory test covers,
 faults that only show at speed, since each capture is one pulse
@@ -885,6 +888,10 @@ total                  44,274       46,331        2,057
 Each bank's wrapper gains its collar (76 multiplexers), the fold, the
 64-bit read word register and its compare with the lowest failing bit,
 about 326 cells, and each histogram half about 200.
+
+The four RTL mends of release 1.3 take the sign-off count to 46,801 (run
+24), 428 more than the memory test's whole run (run 23, 46,373). They
+were not broken down by unit.
 
 The lanes do not dominate the area at this size. The range matcher and
 the demapper do, and together they hold 20,879 of the 44,274 synthesized
