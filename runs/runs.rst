@@ -231,9 +231,23 @@ utilisation of the core by cells and SRAMs.
      - 2 tracks after GRT, 0 after detailed routing
      - 0 markers
      - 46,373 cells by sign-off, 52.5%, hold buffers 5.21%
+   * - 24, release 1.3, the mended RTL from a clean checkout
+       (``r24_release.rst``)
+     - ``060ee98``, then ``e5977c0`` for the pictures and the sign-off
+       run (same layout); release commit ``f2360c9``
+     - GDS with fill, seal ring and decap; ``SIGNOFF FAIL`` on one
+       gate-level simulation item (a bench check, mended in ``bf3be91``)
+       and the ``tool:`` row; release run ``SIGNOFF FAIL`` (the ``tool:`` row)
+     - +0.773
+     - 0
+     - +0.128
+     - 0 tracks after GRT, 0 after detailed routing
+     - 0 markers
+     - 46,801 cells by sign-off, 52.2%, hold buffers 3.50%
 
 ``signoff.csv`` holds the main figures of run 9 as ``signoff run --record``
 wrote them; run 14 wrote the same figures again, and the first clean run of
 release 1.1 (``2d0082a``) wrote its own, which run 18 repeats. The sign-off command's
 record check holds every later whole run to within 2% of them, so the file is written again by such a run after a
-change that moves them. Run 23 wrote them again for the memory test.
+change that moves them. Run 23 wrote them again for the memory test, and
+run 24 for the mended RTL's layout.
