@@ -324,7 +324,8 @@ Domain             Clock           Reset by
 =================  ==============  ==============================================
 register file      ``core_clk``    ``rst_n``
 core datapath      ``core_clk``    ``rst_n``, or ``core_soft_reset``
-                                   (``COMMAND`` bit 0) for 16 cycles
+                                   (``COMMAND`` bit 0) for 16 cycles,
+                                   which hold the datapath for 18
 event domain       ``evt_clk``     ``rst_n``, or ``evt_soft_reset`` (``CTRL``
                                    bit 8) while it is 1
 FIFO write side    ``evt_clk``     the event domain's reset or the core's

@@ -323,9 +323,10 @@ At each strobe ``n`` the bank acts on the detections of strobe ``n - 3``:
 A ``frame_symbols`` written during a dwell or a lock applies to the one
 under way, so one that has already run its new length ends at the next
 strobe. ``SWEEP_BASE`` reads the latest base decided. Clearing
-``acq_enable``, a flush or an NCO load returns the bank to idle, unlocked,
-with every lane symbol void and the histories cleared to erasures until it
-becomes active again.
+``acq_enable``, a change of ``GUARD_SLOTS`` (of ``G``), a flush or an NCO
+load returns the bank to idle, unlocked, with every lane symbol void and the
+histories cleared to erasures until it becomes active again. After a change
+of ``G`` it stays idle until the new slot period has been divided out.
 
 Schedule
 --------
@@ -638,7 +639,7 @@ Reset                    Effect
                          timeline then restarts.
 core soft reset          The core datapath (everything but the register
                          file, the SPI slave and the event domain) is held
-                         in reset for 16 cycles, and the status is reset.
+                         in reset for 18 cycles, and the status is reset.
                          Settings keep their values. The event side holds
                          off events meanwhile, for 21 ticks
                          (``EVENTS_HELD``), or 20 where ``evt_clk`` rises
