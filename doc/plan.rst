@@ -102,8 +102,9 @@ priority encoder, lowest lane first. The slot period
 ``floor(64 * SYMBOL_PERIOD / S)``, in 1/64 of a fine step, comes from a
 serial divider with two quotient bits a cycle, which takes 19 cycles after
 every NCO load and every change of ``guard_slots``. A load's first marker
-epoch comes later than that, and after a change of ``guard_slots`` the
-bank stays idle until the division is done. The received marker epoch is
+epoch comes later than that, 21 cycles after the load at the fastest NCO
+rate, whose first strobe comes 13 cycles after it. After a change of
+``guard_slots`` the bank stays idle until the division is done. The received marker epoch is
 then a 6 by 34-bit product, less its six fraction bits, added to the
 stored epoch of the previous strobe. With the fraction bits the product
 for any lane offset ``o`` (below 64 slots) falls short of

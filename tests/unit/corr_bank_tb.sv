@@ -423,6 +423,39 @@ module corr_bank_tb;
     end
   endtask
 
+  // Slot period in use
+  // A marker takes the slot period four cycles after the strobe that closed
+  // it. If that strobe came after the last load or guard change, the
+  // division must be over, or the epoch gets the old slot period. A marker
+  // closed before them may pass during the division, which still holds the
+  // old value for it.
+  localparam int SLOT_PERIOD_USE = 4;
+
+  longint clock_cycles = 0;
+  longint division_cause = 0;
+  int     guard_before = 0;
+  int     markers_after_division = 0;
+  int     markers_during_division = 0;
+
+  always @(negedge clk) begin
+    int guard_now;
+    #1;
+    clock_cycles++;
+    guard_now = guard_slots > 6'd48 ? 48 : int'(guard_slots);
+    if (rst_n && dut.marker_valid) begin
+      if (clock_cycles - SLOT_PERIOD_USE > division_cause) begin
+        check(!dut.divide_start && !dut.divide_busy, "marker epoch formed while its slot period is divided");
+        markers_after_division++;
+      end else if (dut.divide_start || dut.divide_busy) begin
+        markers_during_division++;
+      end
+    end
+    if (!rst_n || nco_loading || guard_now != guard_before) begin
+      division_cause = clock_cycles;
+    end
+    guard_before = guard_now;
+  end
+
   // One cycle with the interruption held, no photon or strobe. A load sets
   // the count before the next strobe, and a flush is followed by such a load.
   // After a load the demapper issues nothing for twelve cycles. After a guard
@@ -799,6 +832,120 @@ module corr_bank_tb;
     $display("slot period: %0d divisions exact, each ready 19 cycles after its start", divisions);
   endtask
 
+  // Strobes first to first + 4 on consecutive cycles, and one photon that
+  // lane offset o reads as the last marker symbol in lane symbol first + 2,
+  // the first one filed after activation at strobe first. With threshold 1
+  // only that lane detects, at strobe first + 4.
+  task automatic marker_burst(u64 first, int offset);
+    photon_t none;
+    photon_t photon;
+    none = '{n: 0, s: 0};
+    photon = '{n: first + 2, s: offset + int'(pattern[31])};
+    for (int index = 0; index < 5; index++) begin
+      step(index == 2, index == 2 ? photon : none, 1, first + u64'(index));
+    end
+  endtask
+
+  // First marker after a load, at the earliest cycle
+  // Edges count from the one that takes the load (edge 0). The load clears
+  // the demapper's phase history, nine ticks deep, so its first boundary
+  // search comes after edge 9 and, three stages on, the first strobe (na) is
+  // taken at edge 13. NCO_RATE is at most 2^32, so at most one strobe comes
+  // a cycle. The bank activates at na and first files lane symbol na + 2,
+  // which closes at strobe na + 4 (edge 17). Its marker takes the slot
+  // period at edge 21, where rxm_valid rises, and the division runs from
+  // edge 1 to edge 18.
+  task automatic check_load_first_marker();
+    rtr_nco_model first_setting;
+    rtr_nco_model guard_setting;
+    rtr_nco_model load_setting;
+    rtr_nco_model old_period;
+    rtr_nco_model old_guard;
+    photon_t      none;
+    u64           first;
+    u64           load_cycle;
+    u64           epochs [3];
+    u64           cycles [3];
+    int           offsets [3];
+    int           after_before;
+    int           during_before;
+
+    none = '{n: 0, s: 0};
+    offsets = '{3, 5, 7};
+    defaults();
+    threshold = 1;
+    pattern[30] = 4'd2;
+    pattern[31] = 4'd9;
+    start_scenario();
+    after_before = markers_after_division;
+    during_before = markers_during_division;
+
+    // Marker with the reset's slot period, G 4
+    first = 2000;
+    nco = new(((first - 1) << 32) | 64'h1234_5678, rate, period, 64'd5000, guard);
+    first_setting = nco;
+    marker_burst(first, offsets[0]);
+    epochs[0] = nco.boundary_epoch(first + 3) + nco.offset_steps(offsets[0]);
+    cycles[0] = strobe_cycle[first + 4] + RXM_LATENCY;
+    idle_cycles(10);
+
+    // New guard count, divided with the old period while the bank idles
+    set_guard(11);
+    guard_slots = 6'(guard);
+    idle_cycles(25);
+
+    // Marker closed in the cycle before the load, which keeps the old slot
+    // period although it is formed during the load's division
+    first = 3000;
+    nco = new(((first - 1) << 32) | 64'h0F0F_0F0F, rate, period, 64'd9000, guard);
+    guard_setting = nco;
+    marker_burst(first, offsets[1]);
+    epochs[1] = nco.boundary_epoch(first + 3) + nco.offset_steps(offsets[1]);
+    cycles[1] = strobe_cycle[first + 4] + RXM_LATENCY;
+
+    // Load at one symbol a tick with the new period, as the loop gives it
+    first = 4000;
+    nco_phase_init = 48'(((first - 1) << 32) | 64'hFFFF_F000);
+    nco_loading = 1'b1;
+    step(0, none, 0, 0);
+    load_cycle = cycle;
+    nco_loading = 1'b0;
+    symbol_period = 32'd4096;
+    nco = new(u64'(nco_phase_init), u64'(1) << 32, 64'd4096, 64'd20000, guard);
+    load_setting = nco;
+    idle_cycles(12);
+    marker_burst(first, offsets[2]);
+    epochs[2] = nco.boundary_epoch(first + 3) + nco.offset_steps(offsets[2]);
+    cycles[2] = strobe_cycle[first + 4] + RXM_LATENCY;
+    idle_cycles(20);
+
+    // The stimulus sits at the earliest cycles
+    check(strobe_cycle[first] == load_cycle + 13 && cycles[2] == load_cycle + 21,
+          $sformatf("load: first strobe at edge %0d, marker at %0d", strobe_cycle[first] - load_cycle, cycles[2] - load_cycle));
+
+    // Either old setting would move the epoch
+    old_period = new(u64'(nco_phase_init), u64'(1) << 32, period, 64'd20000, guard);
+    old_guard = new(u64'(nco_phase_init), u64'(1) << 32, 64'd4096, 64'd20000, 4);
+    check(load_setting.offset_steps(offsets[2]) != old_period.offset_steps(offsets[2])
+          && load_setting.offset_steps(offsets[2]) != old_guard.offset_steps(offsets[2])
+          && guard_setting.offset_steps(offsets[1]) != first_setting.offset_steps(offsets[1]),
+          "load: the slot periods do not tell the settings apart");
+
+    check(rxm_seen == 3, $sformatf("load: %0d received markers, expected 3", rxm_seen));
+    for (int index = 0; index < 3 && index < rxm_seen; index++) begin
+      check(rxm_epochs[index] == EPOCH_W'(epochs[index]),
+            $sformatf("load: marker %0d epoch %0h, expected %0h", index, rxm_epochs[index], epochs[index]));
+      check(rxm_cycles[index] == cycles[index],
+            $sformatf("load: marker %0d at cycle %0d, expected %0d", index, rxm_cycles[index], cycles[index]));
+    end
+    check(detections == 16'd3, "load: detections differs from 3");
+    check(markers_after_division - after_before == 2 && markers_during_division - during_before == 1,
+          $sformatf("load: %0d markers after a division, %0d during one, expected 2 and 1",
+                    markers_after_division - after_before, markers_during_division - during_before));
+    $display("load first marker: G 4 to %0d, period %0d to 4096, first strobe at edge 13, marker at edge %0d with slot period %0d (was %0d)",
+             guard, period, cycles[2] - load_cycle, load_setting.fine_slot_period(), guard_setting.fine_slot_period());
+  endtask
+
   initial begin
     check_queue();
     check_divider();
@@ -1071,7 +1218,12 @@ module corr_bank_tb;
     run_and_compare("guard 63");
     check(rxm_seen > 0 && true_markers(40) == rxm_seen, "guard 63: detections not all true");
 
+    // Slot period of a load's first marker
+    check_load_first_marker();
+
     $display("%0d markers and %0d strobes compared, %0d errors", rxm_total, strobes_checked, errors);
+    $display("%0d markers took the slot period after its division, %0d during the division for a later load or guard change",
+             markers_after_division, markers_during_division);
     if (errors == 0) begin
       $display("PASS corr_bank lanes %0d", LANES);
     end else begin

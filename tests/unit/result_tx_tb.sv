@@ -10,6 +10,7 @@ module result_tx_tb;
 
   always #5 clk = ~clk;
 
+  logic                flush = 1'b0;
   logic                result_enable = 1'b1;
   logic                range_valid = 1'b0;
   logic [BIN_W-1:0]    range_peak_bin = '0;
@@ -29,7 +30,7 @@ module result_tx_tb;
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (1'b0),
-    .flush              (1'b0),
+    .flush              (flush),
     .result_enable      (result_enable),
     .range_valid        (range_valid),
     .range_peak_bin     (range_peak_bin),
@@ -70,6 +71,7 @@ module result_tx_tb;
   logic [15:0] expected_word = 16'h0000;
   bit          expected_valid = 1'b0;
   int          dropped = 0;
+  int          cancelled = 0;
   int          range_sent = 0;
   int          marker_sent = 0;
   int          same_cycle = 0;
@@ -136,10 +138,16 @@ module result_tx_tb;
       marker_filling = 1'b0;
       marker_ready_at = cycle;
       marker_now = 1'b1;
+    end else if (flush) begin
+      marker_filling = 1'b0;
     end
+    // A flush in the forming cycle cancels the packet, which is neither sent
+    // nor dropped
     if (rxm_valid && result_enable) begin
       if (marker_busy) begin
         dropped++;
+      end else if (flush) begin
+        cancelled++;
       end else begin
         marker_filling = 1'b1;
         filling_epoch = u64'(rxm_epoch);
@@ -153,6 +161,10 @@ module result_tx_tb;
   // Compare every cycle
   bit checking = 1'b0;
   int in_packet = 0;
+
+  logic [15:0] packet_words[$];
+  u64          seen_epochs[$];
+  u64          seen_offsets[$];
 
   always @(posedge clk) begin
     if (checking) begin
@@ -170,9 +182,15 @@ module result_tx_tb;
       if (in_packet > 0) begin
         if (!res_valid)
           fail("gap inside a packet");
+        packet_words.push_back(res_data);
         in_packet--;
+        if (in_packet == 0 && packet_words[0] == 16'h200A) begin
+          seen_epochs.push_back({packet_words[4][11:0], packet_words[3], packet_words[2], packet_words[1]});
+          seen_offsets.push_back({packet_words[10], packet_words[9], packet_words[8]});
+        end
       end else if (res_valid) begin
         in_packet = int'(res_data[7:0]);
+        packet_words = '{res_data};
         if (res_data != 16'h1007 && res_data != 16'h200A)
           fail($sformatf("bad header %h", res_data));
       end
@@ -182,17 +200,18 @@ module result_tx_tb;
   end
 
   // Stimulus: a marker's offset follows one cycle after it, as the offset
-  // estimator gives it
+  // estimator gives it, unless a flush came with the marker
   bit range_next = 1'b0;
 
-  task automatic drive(int range_percent, int marker_percent, int both_percent);
+  task automatic drive(int range_percent, int marker_percent, int both_percent, int flush_percent = 0);
     bit marker;
     @(posedge clk);
     #1;
     range_valid = 1'b0;
-    offset_valid = rxm_valid;
+    offset_valid = rxm_valid && !flush;
     offset_value = 48'({$urandom(), $urandom()});
     rxm_valid = 1'b0;
+    flush = $urandom_range(99) < flush_percent;
     marker = $urandom_range(99) < marker_percent;
     // A range result in the cycle of a marker's offset makes both packets
     // ready together
@@ -212,6 +231,79 @@ module result_tx_tb;
     range_mean_residual = 12'($urandom());
     range_value = 60'({$urandom(), $urandom()});
     nco_rate = 48'({$urandom(), $urandom()});
+  endtask
+
+  // One cycle with or without a marker and a flush, nothing else
+  task automatic drive_marker(bit marker, bit flush_now);
+    @(posedge clk);
+    #1;
+    range_valid = 1'b0;
+    offset_valid = rxm_valid && !flush;
+    offset_value = 48'({$urandom(), $urandom()});
+    rxm_valid = marker;
+    rxm_epoch = 60'({$urandom(), $urandom()});
+    nco_rate = 48'({$urandom(), $urandom()});
+    flush = flush_now;
+  endtask
+
+  // Flush one cycle before (-1), in (0) or after (+1) the cycle in which
+  // marker A forms. Marker B comes in the next cycle, when A would still wait
+  // for its offset, and marker C after the port has drained.
+  task automatic flush_near_marker(int shift);
+    u64 epochs[3];
+    u64 offsets[3];
+    u64 expected_epochs[$];
+    u64 expected_offsets[$];
+    int dropped_before;
+    int seen_before;
+    int dropped_added;
+    int cancelled_added;
+
+    repeat (20) drive_marker(0, 0);
+    dropped_before = int'(packets_dropped);
+    seen_before = seen_epochs.size();
+
+    drive_marker(0, shift == -1);
+    drive_marker(1, shift == 0);
+    epochs[0] = u64'(rxm_epoch);
+    drive_marker(1, shift == 1);
+    epochs[1] = u64'(rxm_epoch);
+    offsets[0] = u64'(offset_value);
+    drive_marker(0, 0);
+    offsets[1] = u64'(offset_value);
+    repeat (30) drive_marker(0, 0);
+    drive_marker(1, 0);
+    epochs[2] = u64'(rxm_epoch);
+    drive_marker(0, 0);
+    offsets[2] = u64'(offset_value);
+    repeat (30) drive_marker(0, 0);
+
+    // With A cancelled, B finds the slot free. Otherwise A is sent and B is
+    // dropped.
+    if (shift == 0) begin
+      expected_epochs = '{epochs[1], epochs[2]};
+      expected_offsets = '{offsets[1], offsets[2]};
+    end else begin
+      expected_epochs = '{epochs[0], epochs[2]};
+      expected_offsets = '{offsets[0], offsets[2]};
+    end
+    dropped_added = int'(packets_dropped) - dropped_before;
+    cancelled_added = 3 - (seen_epochs.size() - seen_before) - dropped_added;
+    if (dropped_added != (shift == 0 ? 0 : 1))
+      fail($sformatf("flush at %0d: PACKETS_DROPPED rose by %0d", shift, dropped_added));
+    if (cancelled_added != (shift == 0 ? 1 : 0))
+      fail($sformatf("flush at %0d: %0d of 3 markers neither sent nor dropped", shift, cancelled_added));
+    if (seen_epochs.size() - seen_before != 2) begin
+      fail($sformatf("flush at %0d: %0d marker packets sent, expected 2", shift, seen_epochs.size() - seen_before));
+    end else begin
+      for (int index = 0; index < 2; index++) begin
+        if (seen_epochs[seen_before + index] != expected_epochs[index]
+            || seen_offsets[seen_before + index] != expected_offsets[index])
+          fail($sformatf("flush at %0d: packet %0d carries epoch %h offset %h, expected %h %h", shift, index,
+                         seen_epochs[seen_before + index], seen_offsets[seen_before + index],
+                         expected_epochs[index], expected_offsets[index]));
+      end
+    end
   endtask
 
   initial begin
@@ -250,6 +342,14 @@ module result_tx_tb;
     if (!(res_valid && res_data == 16'h200A))
       fail($sformatf("marker packet did not follow the range packet: %b %h", res_valid, res_data));
     repeat (30) drive(0, 0, 0);
+
+    // Flush around the cycle in which a marker packet forms
+    for (int shift = -1; shift <= 1; shift++)
+      flush_near_marker(shift);
+
+    // Flushes among dense packets
+    repeat (3000) drive(20, 30, 10, 4);
+    repeat (40) drive(0, 0, 0);
     checking = 1'b0;
 
     // Reset in the middle of a packet cuts it
@@ -270,8 +370,8 @@ module result_tx_tb;
     if (res_valid !== 1'b0)
       fail("packet resumed after reset");
 
-    $display("range packets %0d, marker packets %0d, dropped %0d, met in one cycle %0d",
-             range_sent, marker_sent, dropped, same_cycle);
+    $display("range packets %0d, marker packets %0d, dropped %0d, cancelled by a flush %0d, met in one cycle %0d",
+             range_sent, marker_sent, dropped, cancelled, same_cycle);
     if (errors == 0)
       $display("PASS result_tx");
     else
