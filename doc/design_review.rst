@@ -836,10 +836,11 @@ there, and the pattern set reaches 99.0530% test coverage with what scan
 can't observe kept in the denominator. M4: a read drives the complement of
 the expected word, and the bench's stuck write enable fails. M5: the
 controller's clock gate opens for every start. M6: the checkerboard is
-``v ^ a[0] ^ a[2]``. M7: the memory test's power (55.84 mW at the slow
-corner, 39.15 mW of it in the SRAMs) is the largest load, and static IR and
-current density are checked at 1.25 times it; the droop it causes on the
-decap is not worked out and stays open. M8 is not adopted: gating the
+``v ^ a[0] ^ a[2]``. M7: the memory test's power (54.71 mW at the slow
+corner in run 25, 39.14 mW of it in the SRAMs) is the largest load, and
+static IR and current density are checked at 1.25 times it. Its droop on
+the decap alone is 107 mV (8.9%), against 36 mV of budget, and stays open,
+since the test has not been slowed to alternate cycles. M8 is not adopted: gating the
 enables with ``test_mode`` would hold the enable pins at 0 in every
 capture, so the fold would observe no enable logic; the enables are held
 off in shift alone, and a capture of group 0 may access a macro once. M9:

@@ -303,12 +303,13 @@ Map                            Load and rail
 ``runs/r18_ir_shift_vss.png``  1.25 times the shift load, VSS
 =============================  ============================================
 
-The core holds 4.90 nF of decap between VDD and VSS at the slow corner
-(148,654 cells of ``sg13g2_decap_8`` and ``sg13g2_decap_4`` in the row gaps,
+The core holds 4.72 nF of decap between VDD and VSS at the slow corner
+(143,521 cells of ``sg13g2_decap_8`` and ``sg13g2_decap_4`` in the row gaps,
 ``reports/decap.txt`` of the build gives it by 500 um tile). Static drop
-does not see it. Counted alone against one functional cycle's charge, it
-droops 62 mV, 5.1% of the nominal supply, and the package and board
-decoupling come on top of it.
+does not see it. Counted alone against one cycle's charge, it droops 65 mV
+(5.5% of the nominal supply) in the functional workload and 107 mV (8.9%)
+in the memory test, and the package and board decoupling come on top of
+it.
 
 Reset and start-up
 ------------------
@@ -661,9 +662,11 @@ Open items
   only pins are the bond pads' TopMetal2 shapes, and the release run ends
   ``SIGNOFF FAIL`` on the same item, since it allows nothing open. It is
   listed as a fault of the check in ``signoff/pending``.
-* The decap droops by about 5% for one functional cycle's or one shift
-  edge's charge, counted against the decap alone, which is as much as the
-  row gaps hold (see *Power*).
+* The decap droops by 4.5% for one shift edge's charge, 5.5% for one
+  functional cycle's and 8.9% for one memory test cycle's, counted against
+  the decap alone, which is as much as the row gaps hold (see *Power*).
+  The memory test's droop can take the cells about 30 mV under the timing
+  corner's 1.08 V for part of a cycle.
 * The LEF abstract's TopMetal2 obstruction covers the die and with it the
   bond pad pins; a router that had to reach those pins would need it cut
   back.

@@ -506,15 +506,16 @@ routing step's hook), where the kit's ``sg13g2_decap_4`` and
 ``sg13g2_decap_8`` keep rule M1.b clean. Placed after routing by the fill
 step, they broke it. Fill cells take the sites that remain.
 
-The decap is sized for the charge of one shift group's clock edge and of
-one functional cycle, taken from the slow-corner power of the release 1.0
-layout (run 14). In shift one group edge comes every 10 ns, so an edge
-draws the shift power times 10 ns, and the functional load is the
-workload run's core share over one 10 ns cycle. Most of an edge's charge is
-drawn by the clock tree and the registers within the first nanosecond,
-faster than the pads and the package can supply it, so all of it is
-counted against the decap, and the capacitance of the other cells and of
-the grid is left as margin.
+The decap is sized for the charge of one shift group's clock edge, of one
+functional cycle and of one memory test cycle, taken from the slow-corner
+power of the final layout (run 25). In shift one group edge comes every
+10 ns, so an edge draws the shift power times 10 ns. The functional load
+is the workload run's core share over one 10 ns cycle, and the memory test
+load is its run's mean, in which every SRAM makes one access a cycle. Most
+of an edge's charge is drawn by the clock tree, the registers and the
+SRAMs within the first nanosecond, faster than the pads and the package
+can supply it, so all of it is counted against the decap, and the
+capacitance of the other cells and of the grid is left as margin.
 
 The specification sets no droop limit, so we take the margin that the
 timing corner leaves. Timing is closed at 1.08 V, 10% under the nominal
@@ -523,23 +524,29 @@ timing corner leaves. Timing is closed at 1.08 V, 10% under the nominal
 one edge.
 
 =============================  ==========  ==========  =========  ===========  ===========
-Load                           Power       Energy      Charge     Decap for    Droop on
-                                           per edge                36 mV        4.90 nF
+Load (run 25)                  Power       Energy      Charge     Decap for    Droop on
+                                           per edge                36 mV        4.72 nF
 =============================  ==========  ==========  =========  ===========  ===========
-shift, one group edge          31.40 mW    314 pJ      291 pC     8.1 nF       59 mV, 5.0%
-functional, one cycle          32.60 mW    326 pJ      302 pC     8.4 nF       62 mV, 5.1%
+shift, one group edge          27.70 mW    277 pJ      256 pC     7.1 nF       54 mV, 4.5%
+functional, one cycle          33.34 mW    333 pJ      309 pC     8.6 nF       65 mV, 5.5%
+memory test, one cycle         54.71 mW    547 pJ      507 pC     14.1 nF      107 mV, 8.9%
 =============================  ==========  ==========  =========  ===========  ===========
 
 That much does not fit. The row gaps that placement leaves hold at most
 5.8 nF of ``sg13g2_decap_8`` with no room kept for hold buffers, and the
-layout holds 4.90 nF with that room kept (release 1.1), so the decap is as large as
-the rows allow. Its droop (last column) is 2% above the budget if every
-rail sits at its static limit. At the static drop that the layout
-actually has, under 0.5% a rail at 1.25 times the estimated load, the
-cells stay above 1.08 V. The functional figure is the workload run's mean
-over 10 ns cycles. The heaviest cycles, with acquisition running and the
-SRAMs switching, are not measured, and the vectorless estimate at 0.2
-transitions per register and cycle (64.4 mW) would droop 120 mV.
+layout holds 4.72 nF with that room kept, so the decap is as large as the
+rows allow. Every droop in the last column is above the budget if every
+rail sits at its static limit. At the static drop that the layout actually
+has, under 0.5% a rail at 1.25 times each load, the cells stay above
+1.08 V in shift and in the functional workload (1.2 V less 36 mV of
+regulation, at most 7 mV of static drop on both rails and 65 mV of droop
+leaves 1.092 V). A memory test cycle does not: its 107 mV leaves about
+1.050 V, 30 mV under the timing corner, for the part of the cycle in which
+the charge is drawn, unless the cells' own capacitance and the package
+supply part of it. Functional setup has 0.77 ns of slack at the slow
+corner in run 25, which has not been set against that dip. The functional
+figure is the workload run's mean over 10 ns cycles. The heaviest cycles,
+with acquisition running and the SRAMs switching, are not measured.
 
 The cells' Liberty marks them as decap without a capacitance. The kit's
 SPICE netlist shows each as a thin-oxide NMOS and PMOS, 1 um long, with
