@@ -244,6 +244,17 @@ utilisation of the core by cells and SRAMs.
      - 0 tracks after GRT, 0 after detailed routing
      - 0 markers
      - 46,801 cells by sign-off, 52.2%, hold buffers 3.50%
+   * - 25, whole run from a clean checkout on a new machine
+       (``r25_whole_run.rst``)
+     - ``b04f95d``, release 1.3 with corrected documents
+     - GDS with fill, seal ring and decap, the same final DEF as run 24;
+       ``SIGNOFF OPEN`` (the ``tool:`` row alone)
+     - +0.773
+     - 0
+     - +0.128
+     - 0 tracks after GRT, 0 after detailed routing
+     - 0 markers
+     - 46,801 cells by sign-off, 52.2%, hold buffers 3.50%
 
 ``signoff.csv`` holds the main figures of run 9 as ``signoff run --record``
 wrote them; run 14 wrote the same figures again, and the first clean run of
