@@ -7,8 +7,9 @@ same layout, so no ``make signoff`` had been made of a checkout that holds
 that mend. Run 25 is one, on a new machine. Commit ``b04f95d`` (release 1.3
 with the interface's two corrections to *Resets* and *Sweep and lock*,
 which change no input of the layout or the bench) was cloned into an empty
-folder, its ``build`` folder made empty, and ``make signoff`` was started
-at 22:01 UTC.
+folder, its ``build`` folder made empty, and ``make signoff`` was run from
+22:01 to 03:28 UTC. It exited 2 on ``make atpg`` alone, after every later
+step had run.
 
 The flow reached the final GDS in about 15 minutes. The final DEF's SHA-1
 is ``1729a8e5``, as in run 24, so the layout repeats exactly at the pinned
@@ -74,9 +75,10 @@ memory test, slow and fast SDF              pass, SRAM and clock probes
 SRAM Liberty against sign-off's             pass
 current density at those loads              pass, worst 0.1850 of its limit
                                             (VSS TopVia2)
-timed pattern simulation                    not finished when this record
-                                            was written (the slow corner
-                                            was running at 03:05 UTC)
+timed pattern simulation                    pass at the slow and fast
+                                            corner: 91,689 vectors, no
+                                            mismatch, no timing check
+                                            violation
 ==========================================  ========================================
 
 Decap droop
